@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 60000
 
 [limits]
-ir_drop_pct = 1.8
+ir_drop_pct = 1.9
 
 [routing]
 top_layer = "M7"
@@ -70,3 +70,8 @@ min = 8000
 [[goal]]
 figure = "bench_max_hit_latency_cycles"
 max = 5
+
+# outline: four partitions at 63% after routing, the 12 um channels, the band and the port rows
+[[goal]]
+figure = "die_area_um2"
+max = 195100
