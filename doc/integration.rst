@@ -96,40 +96,72 @@ Mode ``shift`` holds ``scan_en`` and ``test_mode`` at 1 and clocks both clock po
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout into ``build/l1c_part`` and ``build/l1c_top``. Tool versions and the tool that runs each step are listed in ``tools/README.rst``.
+``make handoff`` writes the views of both levels into ``build/handoff/l1c_part`` and ``build/handoff/l1c_top``. Every view is made from the level's final routed database (``build/LEVEL/6_final.odb``) and committed files only, and none is committed. The partition's views are made first, because the top's timing views time each partition by the partition's own view of the same corner. Tool versions and the tool that runs each step are listed in ``tools/README.rst``.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - levels
-     - contents
+     - file
+     - corner
+     - mode
+     - command
    * - GDS
-     - both
-     - merged layout, ASAP7 cells and macros included
+     - ``LEVEL.gds``
+     - (none)
+     - (none)
+     - the flow's stream of ``6_final.def`` (``make gds-part``, ``make gds-top``), copied
    * - LEF
-     - both
-     - abstract with pins and blockages, supply pins on M6 for the partition
-   * - Liberty
-     - both
-     - timing models at the slow, typical and fast corners
+     - ``LEVEL.lef``
+     - (none)
+     - (none)
+     - ``flow/handoff/abstract.tcl``
    * - netlist
-     - both
-     - routed Verilog with scan chains stitched
+     - ``LEVEL.v``
+     - (none)
+     - (none)
+     - ``flow/handoff/abstract.tcl``
+   * - Liberty
+     - ``LEVEL_slow.lib``
+     - SS
+     - ``func``
+     - ``flow/handoff/views.tcl`` with ``CORNER=slow``
+   * - Liberty
+     - ``LEVEL_typical.lib``
+     - TT
+     - ``func``
+     - ``flow/handoff/views.tcl`` with ``CORNER=typical``
+   * - Liberty
+     - ``LEVEL_fast.lib``
+     - FF
+     - ``func``
+     - ``flow/handoff/views.tcl`` with ``CORNER=fast``
    * - SPEF
-     - both
-     - extracted parasitics of the routed design
+     - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - SS, TT, FF
+     - (none)
+     - ``flow/handoff/views.tcl``, in the session of each corner
    * - SDC
-     - both
-     - constraints for ``func`` and ``shift``
-   * - power grid
-     - top
-     - bump assignment and straps per layer as built
-   * - IR reports
-     - both
-     - static IR drop at the workload's peak power
-   * - BIST simulation
-     - top
-     - March C- run on the final netlist
+     - ``LEVEL_func.sdc``
+     - SS
+     - ``func``
+     - ``flow/handoff/modes.tcl`` with ``MODE=func``
+   * - SDC
+     - ``LEVEL_shift.sdc``
+     - SS
+     - ``shift``
+     - ``flow/handoff/modes.tcl`` with ``MODE=shift``
 
-The Liberty of the memories is typical-only, so timing that depends on it is an estimate. The caches' sign-off status and the measured results are listed in the repository's README.
+The GDS contains the ASAP7 cells, and the top's GDS contains the partition's GDS in place of its abstract. The memories have no layout in the PDK and stay as their abstracts in both. The netlist is the routed one, with the scan chains stitched.
+
+The partition's LEF has its supply pins on M6, where the top lands on them, and its rails on M1 and M2. The top's database has no supply terminals, because its bumps are not in it, so its abstract gives each supply net one pin made of that net's M9 straps.
+
+Each Liberty view is written in a session with only its own corner's libraries loaded, from a copy of the ``func`` constraints without the ``set_driving_cell`` lines. The timing model would otherwise count the clock port's driving cell into every arc, and with several corners loaded every view would get the slow corner's clock-to-output. The memories have a typical view only, which serves every corner, so timing that depends on them is an estimate.
+
+The PDK's extraction rules hold a single corner, so the three SPEF files of a level carry the same parasitics, with coupling capacitance kept. At the top, each partition is a cell, and its inside is in the partition's own SPEF.
+
+The SDC files are the committed constraints of each mode as read on the final layout at the slow corner and written out as plain SDC. The port delays' mean-arrival reference is resolved to a register clock pin of the final netlist, so the files need no helper script, and they name the drivers and loads that the block assumes.
+
+The top must be built with the views that the partition's final build writes. Each stage of the top records the hash of every file that it reads, and ``make handoff-same-views`` compares the recorded slow and fast Liberty views and LEF of the partition (synthesis, floorplan and clock tree) and its GDS (the top's stream) with the hand-off views. It fails when one differs or when no stage records it, and ``make handoff`` fails with it. The check was seen to fail on a fast view with one table value raised by 1 ps (``make handoff-same-views-refuses``). The typical view is not read by the top's build.
+
+The power grid as built, with the bump assignment, is in "Power grid as built" (``doc/grid_as_built.rst``, made by ``make grid-doc``). The static drop is judged by the sign-off command's ``ir`` check, and the March test of both final netlists is run by ``make signoff-bist``, whose record is in ``runs/bist.rst``. The block's sign-off status and measured results are listed in the repository's README.
