@@ -347,3 +347,5 @@ Records:
      - the top's first whole sign-off run and what it left open
    * - ``partition_closure.rst``
      - the partition's scan-enable and SRAM clock buffering, the repair after routing, the tag straps, and its second whole sign-off
+   * - ``bist.rst``
+     - the March test on both final netlists and its refusal of a stuck bit
