@@ -39,11 +39,15 @@ set_max_delay 952 -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 
 # core ports
+# The top's 380 ps budgets count from its own registers. On the way to this pin the top adds its port
+# buffer, a few microns of wire and the derates of the two clock paths that it does not share with this
+# partition, which together take 70 ps, so the partition closes its core ports at 450 ps.
+set core_budget 450
 set core_inputs [get_ports -filter "direction == input" {if_* ls_*}]
 set core_outputs [get_ports -filter "direction == output" {if_* ls_*}]
-set_input_delay {*}$core_clock -max 380 $core_inputs
+set_input_delay {*}$core_clock -max $core_budget $core_inputs
 set_input_delay {*}$core_clock -min 0 $core_inputs
-set_output_delay {*}$core_clock -max 380 $core_outputs
+set_output_delay {*}$core_clock -max $core_budget $core_outputs
 set_output_delay {*}$core_clock -min 0 $core_outputs
 
 # links to the top

@@ -90,6 +90,29 @@ foreach iterm $memory_pins {
 }
 puts "memory clock pins on register leaves: [llength $memory_pins]"
 
+# clock gates of the request queues
+# A gate whose enable comes straight from a core request input is clocked about 300 ps ahead of the mean,
+# with its queue registers' own tree behind it, and at the 450 ps port budget its enable missed by a few ps.
+# Its clock is taken one buffer later, which moves the gate and its registers together by about 25 ps.
+set count 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set sources [get_fanin -to [get_pins [$inst getName]/ENA] -startpoints_only]
+    set ports [lsearch -all -inline -glob [lmap pin $sources {get_full_name $pin}] {[il][fs]_*}]
+    if {![llength $ports]} continue
+    set clock_pin [$inst findITerm CLK]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] request_gate_delay_[incr count]]
+    set net [odb::dbNet_create $block request_gate_delay_${count}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+}
+puts "request queue gates clocked one buffer later: $count"
+
 # port budgets follow the tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

@@ -35,14 +35,15 @@ proc net_shapes {block} {
 set before [net_shapes $block]
 
 # repair on the routed wires
-# Sign-off's extraction reads the inputs' hold a few ps worse than this one, so hold keeps a 10 ps margin.
+# Sign-off's extraction reads the inputs' hold a few ps worse than this one, so hold keeps a 10 ps margin,
+# and it read setup 23 ps worse on the last whole run, so setup keeps 25 ps.
 # The test-control trees are constant under case analysis, which is lifted for the electrical repair as at placement.
 remove_fillers
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -hold -hold_margin 10
+repair_timing -setup -hold -setup_margin 25 -hold_margin 10
 detailed_placement
 check_placement
 

@@ -13,8 +13,8 @@ read_sdc $::env(SDC)
 source flow/scan_swap.tcl
 
 # outline
-set width 227.9
-set height 133.38
+set width 253.368
+set height 118.8
 # The core stops a row short of the north and south edges, which keeps the edge rails and their via stacks
 # inside the die and clear of the pins there.
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0.27 $width [expr {$height - 0.27}]] -site asap7sc7p5t
@@ -50,12 +50,12 @@ set tag_width 14.63
 set tag_gap 0.54
 set column_height [expr {$data_height + $tag_gap + 6.0}]
 set edge 2.16
-set middle 12.96
+set middle 16.2
 set back_gap 1.08
-# the gap between the two rows of way columns carries the east-west wires of each half, and at 5.13 um one
-# edge there ended a track over its capacity after repair
-set row_gap 6.21
-set south_band 12.15
+# the gap between the two rows of way columns carries the east-west wires of each half, and at 5.13 um
+# and at 6.27 um one or two edges there ended a track over their capacity after repair
+set row_gap 6.75
+set south_band 7.29
 set channel [expr {($width - 2 * $edge - $middle) / 4 - 2 * $data_width - $back_gap}]
 set pair_width [expr {2 * $data_width + $channel + $back_gap}]
 
@@ -179,13 +179,18 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 
 # pins
 # core ports sit on the north edge over their own cache, links and test on the south edge over the top's band
+# The south pins keep clear of the outer 36 um at each end, where the outer partitions stand over the
+# top's buffer memories, so that no wire of the band has to run over a memory to reach them.
 set half [expr {$width / 2}]
+set south_clearance 36.0
+set south_west $south_clearance
+set south_east [expr {$width - $south_clearance}]
 set_io_pin_constraint -pin_names [get_ports {if_*}] -region top:0-$half
 set_io_pin_constraint -pin_names [get_ports {ls_*}] -region top:$half-$width
-set_io_pin_constraint -pin_names [get_ports {mr_ic_* clk_core rst_core_n}] -region bottom:0-$half
-set_io_pin_constraint -pin_names [get_ports {mr_dc_* st_*}] -region bottom:$half-$width
-set_io_pin_constraint -pin_names [get_ports {rf_* key_* ctl_* scan_* test_mode bist_*}] -region bottom:*
-place_pins -hor_layers M4 -ver_layers M3 -corner_avoidance 2 -min_distance 0.144
+set_io_pin_constraint -pin_names [get_ports {mr_ic_* clk_core rst_core_n}] -region bottom:$south_west-$half
+set_io_pin_constraint -pin_names [get_ports {mr_dc_* st_*}] -region bottom:$half-$south_east
+set_io_pin_constraint -pin_names [get_ports {rf_* key_* ctl_* scan_* test_mode bist_*}] -region bottom:$south_west-$south_east
+place_pins -hor_layers M4 -ver_layers M3 -corner_avoidance 2 -min_distance 0.288
 
 # power grid
 source flow/part/grid.tcl

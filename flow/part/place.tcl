@@ -8,12 +8,13 @@ set_routing_layers -signal M2-M6 -clock M2-M6
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 
 # first placement, then the chains by location
-# A density of 0.62 left one vertical gcell edge a track over at the south tag row once the tag straps
-# were widened, and 0.60 spreads the channel logic enough to clear it.
-global_placement -timing_driven -density 0.60
+# With the core ports at 450 ps, the channel mouths at the row gap ended a track or two over at 0.60,
+# so the placement spreads the channel logic further and heeds the routing estimate.
+set placement_options {-timing_driven -routability_driven -density 0.56}
+global_placement {*}$placement_options
 set scan_chains {clk_core {0 1 2 3 4 5 6 7}}
 source flow/scan_stitch.tcl
-global_placement -incremental -timing_driven -density 0.60
+global_placement -incremental {*}$placement_options
 
 # electrical repair
 estimate_parasitics -placement
