@@ -102,13 +102,13 @@ PART_VIEW_SOURCE ?= 6_final
 PART_VIEW_INPUTS := $(PART_DIR)/$(PART_VIEW_SOURCE).odb $(PART_SDC) flow/part/views.tcl flow/read_libs.tcl
 $(eval $(call stamp,$(PART_DIR)/stamps/views.sha,$(PART_VIEW_INPUTS),$(PART_VIEW_SOURCE)))
 
-$(PART_DIR)/l1c_part_slow.lib $(PART_DIR)/l1c_part.lef &: $(PART_DIR)/stamps/views.sha
+$(PART_DIR)/l1c_part_slow.lib $(PART_DIR)/l1c_part.lef $(PART_DIR)/l1c_part_slow.latency &: $(PART_DIR)/stamps/views.sha
 	$(PART_ENV) CORNER=slow VIEW_SOURCE=$(PART_VIEW_SOURCE) $(VIEW_RUN) flow/part/views.tcl 2>&1 | tee $(PART_DIR)/views_slow.log > /dev/null
 
-$(PART_DIR)/l1c_part_typical.lib: $(PART_DIR)/stamps/views.sha
+$(PART_DIR)/l1c_part_typical.lib $(PART_DIR)/l1c_part_typical.latency &: $(PART_DIR)/stamps/views.sha
 	$(PART_ENV) CORNER_LIBS="$(TYPICAL_LIBS)" CORNER=typical VIEW_SOURCE=$(PART_VIEW_SOURCE) $(VIEW_RUN) flow/part/views.tcl 2>&1 | tee $(PART_DIR)/views_typical.log > /dev/null
 
-$(PART_DIR)/l1c_part_fast.lib: $(PART_DIR)/stamps/views.sha
+$(PART_DIR)/l1c_part_fast.lib $(PART_DIR)/l1c_part_fast.latency &: $(PART_DIR)/stamps/views.sha
 	$(PART_ENV) CORNER_LIBS="$(FAST_LIBS)" CORNER=fast VIEW_SOURCE=$(PART_VIEW_SOURCE) $(VIEW_RUN) flow/part/views.tcl 2>&1 | tee $(PART_DIR)/views_fast.log > /dev/null
 
 .PHONY: views-part
