@@ -317,6 +317,26 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 0
      - 0
      - CI's clean build of 808a314 gave the same figures; its clocks check S3D had not finished
+   * - F12
+     - top
+     - the refill channel addresses numbered from 0, at four threads
+     - GDS
+     - -111.3
+     - -19,726
+     - +9.3
+     - 0
+     - 0
+     - 78,546 cells at synthesis, as before the change; see ``top_rtl_channel_addr.rst``
+   * - S3E
+     - top
+     - the rtl check alone on F12
+     - check named
+     - 
+     - 
+     - 
+     - 
+     - 
+     - rtl 7 of 7 passed, 13 registers on random runs
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option, not by hand. It holds the partition's figures of runs S2 and S2F; the top has none yet, because S3 was stopped before its end.
 
@@ -349,3 +369,5 @@ Records:
      - the partition's scan-enable and SRAM clock buffering, the repair after routing, the tag straps, and its second whole sign-off
    * - ``bist.rst``
      - the March test on both final netlists and its refusal of a stuck bit
+   * - ``top_rtl_channel_addr.rst``
+     - the refill channel addresses numbered from 0, for the top's rtl check

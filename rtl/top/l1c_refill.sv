@@ -62,7 +62,7 @@ module l1c_refill
   } channel_state_t;
 
   channel_state_t channel_state [CHANNELS];
-  logic [31:3] channel_addr [CHANNELS];
+  logic [28:0] channel_addr [CHANNELS];
   logic [CHANNELS-1:0] channel_uncached;
   logic [2:0] channel_size [CHANNELS];
   logic [2:0] channel_offset [CHANNELS];
@@ -179,7 +179,7 @@ module l1c_refill
     if (!check_busy && check_found) begin
       check_channel <= check_pick;
       check_close <= (channel_state[check_pick] == CHANNEL_CLOSE);
-      check_line <= channel_addr[check_pick][30:5];
+      check_line <= channel_addr[check_pick][27:2];
       check_part <= check_pick[2:1];
       check_uncached <= channel_uncached[check_pick];
       check_snapshot <= channel_snapshot[check_pick];
@@ -219,13 +219,13 @@ module l1c_refill
   end
 
   always_ff @(posedge clk) begin
-    logic [31:3] addr;
+    logic [28:0] addr;
     addr = channel_addr[request_channel];
     if (request_load) begin
       if (channel_uncached[request_channel]) begin
         request <= {request_channel, 1'b0, channel_size[request_channel], addr, channel_offset[request_channel]};
       end else begin
-        request <= {request_channel, 1'b1, 3'd4, addr[31:5], 5'b00000};
+        request <= {request_channel, 1'b1, 3'd4, addr[28:2], 5'b00000};
       end
     end
   end
@@ -479,14 +479,14 @@ module l1c_refill
     word = deliver_hold;
     if (deliver_phase == 3'd1 || deliver_phase == 3'd3) begin
       word = ram_rdata[63:0];
-      if (channel_uncached[deliver_channel] && channel_addr[deliver_channel][3]) begin
+      if (channel_uncached[deliver_channel] && channel_addr[deliver_channel][0]) begin
         word = ram_rdata[127:64];
       end
       deliver_hold <= ram_rdata[127:64];
     end
     bus_part <= deliver_channel[2:1];
     bus_cache <= deliver_channel[0];
-    bus_word <= channel_uncached[deliver_channel] ? channel_addr[deliver_channel][4:3] : 2'(deliver_phase - 3'd1);
+    bus_word <= channel_uncached[deliver_channel] ? channel_addr[deliver_channel][1:0] : 2'(deliver_phase - 3'd1);
     bus_last <= (deliver_phase == (channel_uncached[deliver_channel] ? 3'd1 : 3'd4));
     bus_error <= error;
     bus_data <= error ? 64'd0 : word;
