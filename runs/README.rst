@@ -329,14 +329,14 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 78,546 cells at synthesis, as before the change; see ``top_rtl_channel_addr.rst``
    * - S3E
      - top
-     - the rtl check alone on F12
-     - check named
+     - the rtl check alone on F12, and the design and bench checks on its RTL
+     - checks named
      - 
      - 
      - 
      - 
      - 
-     - rtl 7 of 7 passed, 13 registers on random runs
+     - rtl 7 of 7 passed, 13 registers on random runs; design 14 of 14 and bench 16 of 16 passed
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option, not by hand. It holds the partition's figures of runs S2 and S2F; the top has none yet, because S3 was stopped before its end.
 
