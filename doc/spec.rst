@@ -158,12 +158,12 @@ Key renewal and message link
 
 The key renewal unit expands seed packets through the LFSR of "Interface and behaviour", section Key renewal, into one 84-bit key per way, 16 per partition. It rekeys one partition at a time at the interval set over the message link. A rekey holds that partition's ports, lets it finish its miss in flight and hand in its stores, sweeps its tags (64 cycles) and writes the 16 keys. The other partitions keep running. After a core reset no partition opens until keys expanded from a seed received since that reset are loaded, and ``msg_seed_req`` stays high until then, so the reset state of the LFSR never serves as a key.
 
-The key link, the sweep requests and the lock enables leave the renewal unit through one register stage, like the refill bus, so none of them crosses the strip into a partition in one cycle and every partition sees them with the same latency. The key valid and the controls are registered for each partition. The 88 bits of key index and key word are registered once for each pair of partitions, so that only one copy of them passes each buffer memory, where the band's east-west wires have M6 alone. The sweep handshake is four-phase, so the extra cycle lengthens a rekey by two cycles and changes nothing else. ``ctl_sweep_done`` returns to the renewal unit's own input register.
+The key link, the sweep requests and the lock enables leave the renewal unit through one register stage, like the refill bus, so none of them crosses the strip into a partition in one cycle and every partition sees them with the same latency. The key valid and the controls are registered for each partition. The 88 bits of key index and key word are registered once for each pair of partitions, under the channel between the two, so the band carries two copies of them rather than four. With a copy for each partition, global routing overflowed at a buffer memory while the memories stood at the band's centre. The sweep handshake is four-phase, so the extra cycle lengthens a rekey by two cycles and changes nothing else. ``ctl_sweep_done`` returns to the renewal unit's own input register.
 
 The message link receiver lies in the fabric domain and passes commands into the core domain. Packets of unknown type or length are consumed whole and dropped. The receiver keeps the last interval and lock enables and applies them again after a core reset. A fabric reset returns them to their reset values, interval 0 and every lock enable clear, and applies those. ``msg_ready`` is low while either domain is in reset, and from an invalidate packet until its sweeps are done.
 
-Clocks, resets and test
------------------------
+Clocks and resets
+-----------------
 
 .. list-table::
    :header-rows: 1
@@ -193,14 +193,22 @@ The clocks are asynchronous. Crossing paths are bounded by a maximum delay of 0.
    * - fabric
      - The transactions in flight are lost. The core side issues cacheable reads and line writes again, which is safe to repeat. An uncacheable load in flight is answered with status 1 and an uncacheable store in flight sets bit 4 + c of ``err_flags``, because a device access must not be repeated.
 
-Test is full scan with clock gating. Each partition has 8 chains in the core domain. The top has 4 chains of its own, chains 32 to 34 in the core domain and chain 35 in the fabric domain. No chain mixes domains or ends on the first stage of a synchronizer. ASAP7 scan flops have only an inverted output, so chains invert. Mode ``shift`` holds ``scan_en`` and ``test_mode`` at 1 and runs both clocks at 100 MHz. The clock gates are ASAP7 ICG cells behind a wrapper, with ``test_mode`` on their test enable.
+Scan and BIST
+-------------
+
+Test is full scan with clock gating. Every flop is swapped for its scan twin of the same drive and threshold before the floorplan's regions take their members, and the chains are stitched by location after the first global placement. Each partition has 8 chains in the core domain. The top has 4 chains of its own, chains 32 to 34 in the core domain and chain 35 in the fabric domain, and passes each partition's chains straight through to its own ``scan_in`` and ``scan_out`` bits. Flops are sorted into one vertical strip per chain and walked up and down the strip in bands of 10 um. No chain mixes domains or ends on the first stage of a synchronizer. ASAP7 scan flops have only an inverted output, so chains invert.
+
+Mode ``shift`` holds ``scan_en`` and ``test_mode`` at 1 and runs both clocks at 100 MHz. The clock gates are ASAP7 ICG cells behind a wrapper, with ``test_mode`` on their test enable. Both test controls are constant in each mode, so the placer's repair leaves their nets alone. The stitch therefore builds their trees itself, with at most 12 loads on each buffer, and gives each partition pin of these trees a buffer of its own at the pin. Case analysis is lifted during the electrical repairs, so that the trees meet the slew limit.
 
 A March C- engine in each partition tests its 32 macros in parallel, and one at the top tests the two buffer macros. BIST runs at functional speed in ``func``. The longest test is that of the 256-word data macros, 10 x 256 = 2,560 accesses, so BIST takes about 2,600 core cycles.
 
 Floorplan
 ---------
 
-The partition is sized so that, once routed with scan, clock tree, hold and repair cells, it sits at 63% utilization. The outline is set again after trial synthesis.
+The partition is sized for 63% after routing, with scan, clock tree, hold and repair cells, and the top for a strip of 5.8 to 6.2:1 within the specification's die area of 195,100 um2. The outline starts from the routed partition of F5 (32,909 cells at synthesis), whose cells, taps and macros cover 18,874 um2.
+
+Partition
+~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -211,47 +219,140 @@ The partition is sized so that, once routed with scan, clock tree, hold and repa
    * - macro area
      - 12,640 um2
      - 16 x 16.72 x 42.0 + 16 x 14.63 x 6.0
-   * - standard cells at synthesis
-     - about 8,400 um2
-     - 56,000 cells at 8 ways
-   * - growth to the routed partition
-     - 8 to 24%
-     - scan flops (SDFHx1 0.365 um2 against DFFHQNx1 0.292 um2), hold buffers on macro inputs, repair
-   * - core area
-     - 36,200 um2
-     - (12,640 + 8,400 x 1.21) / 0.63
-   * - first outline
-     - 272 x 133 um
-     - 36,176 um2
-   * - routed utilization at 24% growth
-     - 63.7%
-     - (12,640 + 8,400 x 1.24) / 36,176
-   * - top band
-     - 52 um high
-     - upright buffer macro 46.8 um, plus 5.2 um for halo and wiring
-   * - die
-     - 1,134 x 189 um (6.0:1)
-     - 4 x 272 + 3 x 12 + 10 by 133 + 52 + 4
+   * - cells, taps and macros after routing
+     - about 18,900 um2
+     - routed partition of F5
+   * - core area at 63%
+     - about 29,960 um2
+     - 18,874 / 0.63
+   * - way column
+     - 16.72 x 48.54 um
+     - data macro 42.0, a 0.54 um gap, tag macro 6.0
+   * - height
+     - 118.8 um
+     - south row 7.29 + 2 x 48.54 + row gap 6.81 + north row 7.62
+   * - column pair
+     - 58.212 um
+     - 2 x 16.72 + channel 23.692 + 1.08 between the backs of two pairs
+   * - width
+     - 253.368 um
+     - 2 x 2.16 at the edges + 16.2 between the halves + 4 x 58.212
+   * - core
+     - 253.368 x 118.26 um, 29,963 um2
+     - one row of 0.27 um off the north and south edges
+   * - utilization after routing
+     - about 63%
+     - 18,874 / 29,963
+   * - south pin span
+     - 36.0 to 217.4 um
+     - the outer 36 um at each end are kept clear, because the top's buffer memory and its 2 um halo reach 35.25 um under the end partitions
 
-The four partitions lie in one row, each under its core, with 12 um plain channels between them. In a partition the instruction cache is the west half and the data cache the east half, each under its core port. Each half is a 4 x 2 array of way columns, and a way column is a tag macro on its data macro (48.0 um high). Two rows of columns take 96 um of the 133 um height, which leaves 37 um for the north logic band, the south link logic and halos. Columns face each other in pairs, so that their pin edges open onto one common channel that carries the pair's index logic and request copies. The north band holds the port registers, way select and response registers. The miss, store and refill logic lies along the south edge over the link pins. The BIST engine and key registers sit between the halves.
+The partition is 253.368 x 118.8 um. The instruction cache is the west half and the data cache the east half, each under its own core port. Each half is a 4 x 2 array of way columns, and a way column is a tag macro standing on its data macro, with both pin edges on the same side. The tag's lowest output pin lies 48 nm above its edge, too close to the data macro's blockage to be reached, which is why the two macros are 0.54 um apart. Columns pair up with their pin edges facing across a channel of about 23.7 um, and the west column of each pair is mirrored. Each channel holds its pair's request copies, age flops and the logic that feeds only its four macros, in a placement region found from the macros' names and their fan-in. The two rows of columns leave a gap of 6.81 um between them (6.75 um set, on the 0.27 um row grid), which carries the east-west wires of each half. At 5.13 and 6.27 um one or two gcell edges there ended a track over their capacity.
 
-The top's logic (about 30,000 cells and 3,112 um2 of macros) fills the 52 um band along the south edge. The AXI master, both buffer macros, the key renewal unit and the message link sit at the band's centre above the south pins. The buffer macros stand upright with their pin edges facing the logic, because all their pins are on one edge in M4, which runs horizontally and has no access to pins along a horizontal edge. The refill bus and the partitions' links run along the band.
+The logic rows along the north and south edges are about 7 um each. The north row holds the port registers, way select and response registers, and the south row the miss, store and refill logic over the link pins. The key registers and the March engine stand in a region of the 16.2 um middle between the halves. Placement is timing and routing driven at a density of 0.56. The 450 ps core port budget draws the request copies toward the north pins, and at 0.60 the channel mouths at the row gap ended a track or two over.
+
+The core ports are on the north edge, the fetch port over the west half (0 to 126.7 um) and the load/store port over the east half. Links, test, clock and reset pins are on the south edge, within 36.0 to 217.4 um. The instruction cache's miss channel, the clock and the reset take the west half of that span, the data cache's miss channel and the store link the east half, and the refill bus, key link, controls and test pins the whole span. Pins are on M3, at least 0.288 um (two tracks) apart and 2 um from the corners. In a trial with 42 um of clearance and pins closer together, two gcell edges at the south pins ended a track over (run N4).
+
+Top
+~~~
 
 .. list-table::
    :header-rows: 1
 
-   * - edge
-     - signals
-   * - partition north
-     - 278 core port pins (103 fetch, 175 load/store)
-   * - partition south
-     - 350 link pins (miss 80, refill 70, store 104, key 89, control 7), and the 23 test, clock and reset pins
-   * - top north
-     - 1,112 core port pins, each core's above its partition
-   * - top south
-     - 402 AXI, 35 message link and 8 error pins, and the 81 test, clock and reset pins
+   * - quantity
+     - value
+     - derivation
+   * - partition step
+     - 265.248 um
+     - 253.368 + 12, rounded down to the 0.432 um placement grid
+   * - channel between partitions
+     - 11.88 um
+     - 265.248 - 253.368, within the specification's 12 um
+   * - die width
+     - 1,059.264 um
+     - 4 x 253.368 + 3 x 12 + 2 x 5 at the ends, rounded to 0.432 um
+   * - band
+     - 54 um
+     - the upright buffer memory stands from 2.16 to 48.96 um above the die edge, and with its 2 um halo and the partitions' 2 um halo needs 52.96 um of the 56.05 um below the partitions; within the about 58.6 um that the die area allows
+   * - north margin
+     - 4.43 um
+     - 1.08 core margin + 5 port buffer rows x 0.27 + 2.0 halo
+   * - die height
+     - 179.28 um
+     - 118.8 + 54 + 4.43 + 2.0 south margin, rounded to the 0.27 um row grid
+   * - aspect ratio
+     - 5.91:1
+     - 1,059.264 / 179.28, within 5.8 to 6.2
+   * - die area
+     - 189,904 um2
+     - within the specification's 195,100 um2
+   * - south pin span
+     - 200 um
+     - centred on the die, x 429.6 to 629.6 um
 
-Signal routing uses M1 to M6 in the partitions and M1 to M7 at the top, and M8 and M9 carry only power. The partition grid has M1 and M2 rails and M5 and M6 straps, densest over the macro arrays, with its supply pins on M6. Via stacks over the macros sit on a fixed pitch that is kept off the channel tracks of the way buses. The top grid has M7, M8 and M9 straps over the whole die, fed from bumps at 50 um pitch in a VDD and VSS checkerboard, so each rail has one bump per 5,000 um2. The M8 and M9 straps are sized from an IR run on the bare grid before placement, with each bump's pad as its feed points.
+The four partitions lie in one row, each under its core, at 265.248 um steps from x = 5.184 um, with plain channels of 11.88 um between them. Rows beside the partitions are removed, so the channels carry wires only. The band along the south edge holds the top's logic. The two buffer memories stand upright at the two ends of the band, the refill buffer at the west end and the write-combining buffer at the east end, each mirrored where needed so that its pin edge faces the logic between them. All their pins are on one edge in M4, which runs horizontally and cannot reach pins along a horizontal edge. Their origin is on a multiple of 2.16 um, the common multiple of the M4 pitch and the row height, because their pins lie 0.012 um above a multiple of the M4 pitch. Every macro has a hard halo of 2 um.
+
+The memories lie under the outer corners of the end partitions, which keep their pins clear of the outer 36 um of their south edge. No wire of the band then has to cross a memory, where only M6 runs east-west. With both memories at the band's centre, every such wire crossed one of them, and the band needed 66 um where the strip now needs 54.
+
+Some of the band's registers are held in placement regions, made after the scan swap, which replaces the flops that they hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - extent
+     - contents
+   * - drop point of partition p
+     - under partition p, the top 16 um of the band
+     - that partition's key valid and control registers (``key_valid``, ``ctl_sweep_req``, ``ctl_sweep_rekey``, ``ctl_sweep_cache``, ``ctl_lock_en``), and the queue of its store intake in the write-combining buffer
+   * - drop point of pair q
+     - from 60 um west to 60 um east of the channel between partitions 2q and 2q + 1, the top 16 um of the band
+     - the pair's ``key_index`` and ``key_data`` registers
+   * - write-combining lines
+     - the 300 um of the band west of the write-combining memory, below the drop points
+     - the line registers of every store intake
+
+The store link writes the intake's queue directly, so the queue stands under its partition. Placed freely, a queue stood up to 600 um away. The queue is read a cycle after it is written, so the intake's line registers, which the buffer writes into its memory as a whole line of 256 bits, can stand beside that memory at the east end.
+
+Each core port pin of the top stands straight above the partition pin that it feeds, on the same layer, and each partition scan chain pin straight below its partition pin. Every core port has one BUFx2 straight below its pin, in five rows of placement sites between the partitions and the north edge. The fabric, message link, error, test, clock and reset pins are on the south edge within the 200 um span at the die's centre, on M5. The band is placed at a density of 0.45 with a site of padding on each side of every cell, to keep global routing out of overflow under the three horizontal signal layers.
+
+Signals are routed on M2 to M6 in the partitions and on M2 to M7 at the top, and M8 and M9 carry only power. The floorplan check in CI holds each placed level to its utilization, keep-outs, pin sides, macro orientation, way columns, channels, outline, routing layers, SLVT share and scan chains.
+
+Clock distribution
+------------------
+
+The core ports' budgets count from the mean clock arrival at the registers of each level, so the top must clock its own registers, on average, as late as the partitions clock their core port registers.
+
+Partition
+~~~~~~~~~
+
+The tree builder builds the partition's tree from ``clk_core`` with a skew target of 70 ps, on BUFx4f, BUFx8 and BUFx12f cells, with half-spacing rules, balanced for the wire values of M5. A target of 30 ps left the tree no tighter and cost a third more hold buffers. The 32 memories are taken off the clock before the tree is built, because the builder would give them a macro tree of their own, clocked well ahead of the registers. Each memory's clock pin then gets a buffer of its own, of the same cell as the nearest register leaf buffer and fed from that leaf's input, beside it. Only leaves reached from the port through buffers alone are taken, so that no memory stands behind a clock gate. A memory's clock pin loads 25 fF, and two of them on one leaf broke the slew limit.
+
+The clock gates of the request queues, whose enables come straight from the core request inputs, take their clock through one more BUFx4f. The tree reached such a gate about 300 ps ahead of the mean, because the queue's registers have their own tree behind it, and at the 450 ps budget the gate's enable missed by about 1 ps. The extra buffer moves the gate and its registers together by about 25 ps.
+
+Each partition view session writes the mean clock arrival at the core port registers for its corner (SS, TT and FF), from the partition's clock pin, with the number of registers counted. These are the registers that a core input reaches and those that drive a core output.
+
+Top
+~~~
+
+The tree builder builds the band's tree from ``clk_core`` with the partitions taken off the clock, with a skew target of 25 ps on BUFx4f, BUFx6f and BUFx12f cells, balanced for the wire values of M5 and routed on M4 to M7. Clock routes down to M2 had let the skew grow from 25 to over 150 ps at global route.
+
+The four partition clock pins hang from a balanced spine of their own, laid out by the tree script from the port. Its root is a BUFx12f midway between the clock pins of partitions 1 and 2, 6 um below the partitions. A repeater midway to each side feeds a node midway between the pins of partitions 0 and 1, or 2 and 3, and each node feeds one tap under each of its two pins. Every stage is a BUFx12f, and the pins are evenly spaced, so the four paths are alike.
+
+A chain of buffers at the root of the band's tree aligns the band with the partitions. The script adds one BUFx4f at a time between the clock port and the band's tree, and after each it estimates the mean clock arrival at the band's registers and at the partitions' core port registers, which is the arrival at a partition pin plus the mean from the partition's slow view. It stops when the band is less than 24 ps, about one stage, ahead of the partitions, at the slow corner. The band stops ahead rather than behind because the core outputs had about 30 ps more in hand than the inputs when the two means met. A laid-out binary trunk along the band was tried first (run T1). It split at the die's centre, where most of the band's logic lies, so paths across the centre shared only the root, and the derates of about 650 ps of unshared clock path left the write-combining buffer's control 193 ps short.
+
+The buffer memories' clock pins are taken off the tree and each gets a buffer of its own, of the same cell as the nearest register's leaf buffer and fed from its input, beside it. Hung on the leaf itself, a memory slowed that leaf's edges to 71 ps at the typical corner.
+
+Power grid and bumps
+--------------------
+
+Each level has its own grid, and the figures as built are in "Power grid as built", which is generated from both final databases.
+
+The partition's grid has M1 and M2 rails, M5 straps and M6 straps, with its supply pins on M6 for the top to land on. The memories draw most of the partition's current, so each macro has a grid of its own on M5, tied to M4 inside the macro and to the M6 straps above. The macro grids and their via stacks end at the macro outline, which keeps them off the channel tracks of the way buses. A tag macro draws about as much as a data macro under only one or two M6 pairs, so its drop lies in the V5 cuts. Its M5 straps are wider (0.216 um, four cuts at each crossing in place of two), and the middle pair is centred on the macro, where the static analysis feeds in the macro's current.
+
+The top's grid has M1 and M2 rails, M5 and M6 straps as in the partition, one M6 pair along the port buffer rows north of the partitions, and M7, M8 and M9 straps over the whole die. The partitions join the M7 straps from their own M6 pins, and the buffer memories join M5 from their M4 pins. The V6 and V8 arrays have a wider cut pitch than the via rules give, which the DRC deck asks for. Each layer above M6 repeats at a pitch that divides the bump pitch, with VDD a quarter pitch from a bump column or row and VSS three quarters, so every bump pad covers straps of both nets.
+
+The bumps are placed by the grid's bump script at 50 um pitch in a VDD and VSS checkerboard over the whole die, with 20 um pads, so each rail has one bump per 5,000 um2. They are not terminals of the database. Each bump feeds the grid where its pad covers a crossing of its own net's M8 and M9 straps, and the same points are written into the sign-off configuration as the top's power sources. The M7 to M9 straps were sized from a static IR run on the bare grid before placement, with the partitions and buffer memories at the peak powers below and the band's share spread over the taps of its rows.
 
 Budgets
 -------
@@ -264,26 +365,46 @@ Timing is closed at SS with 30 ps setup and 10 ps hold uncertainty and 5% OCV, 1
    * - path
      - budget
      - derivation
-   * - core port input to request register
+   * - core port input to register at the top
      - 0.542 ns
-     - 0.952 - 0.380 - 0.030, including the top's wire down to the partition
-   * - response register to core port
-     - 0.542 ns
+     - 0.952 - 0.380 - 0.030, counted from the mean clock arrival at the top's registers
+   * - core port input and output delay at the partition
+     - 0.450 ns
+     - 0.380 + about 0.029 for the top's port buffer at SS + about 0.002 of wire + about 0.040 for the 5% derates of the clock paths that the two levels do not share, rounded to 0.450
+   * - core port input to request register in the partition
+     - 0.472 ns
+     - 0.952 - 0.450 - 0.030
+   * - response register to core port in the partition
+     - 0.472 ns
      - as above
+   * - partition links, test ports and reset, both sides
+     - 0.380 ns
+     - the specification's default port delay, at both levels
    * - AXI and message link, in and out
      - 0.660 ns
      - 1.250 - 0.560 - 0.030
+   * - reset pins to their synchronizers
+     - 0.952 ns
+     - one core period, without clock latency and with no hold check, since the pins are asynchronous
    * - request register through the index rounds to macro address
      - about 0.81 ns
-     - 0.952 - 0.030, less clock-to-output and the macros' derated setup
+     - 0.952 - 0.030, less clock-to-output and the macros' derated setup (estimate)
    * - macro read through compare and way select
      - about 0.66 ns
-     - 0.952 - 0.030, less the macros' derated access of 0.24 ns and register setup
+     - 0.952 - 0.030, less the macros' derated access of 0.24 ns and register setup (estimate)
    * - between ``clk_core`` and ``clk_fabric``
      - 0.952 ns
      - maximum delay of a crossing, no hold check
+   * - any port in ``shift``
+     - 6.97 ns
+     - 10 - 3.0 - 0.030, with 3.0 ns of external delay
+   * - band against the partitions' core port registers
+     - at most about 24 ps early
+     - one stage of the alignment chain, at SS
 
-Peak power is the sustained run, in which every core fetches and loads every cycle, every lookup reads all its ways, and the write-combining buffer drains at full rate. The power analysis takes the macro powers of this table, not those of the Liberty.
+The partition's 450 ps stands in its own constraints only. The top holds its core ports to the specification's 380 ps and times each path from its port, through its port buffer and the partition's view, to the partition's register. The 70 ps are the part of that path that the partition's own run cannot see. The partition's views carry no drivers, because the top times the partition's pins behind its own cells. The setup slack of each level is read from the sign-off runs listed in the README.
+
+Peak power is the sustained run, in which every core fetches and loads every cycle, every lookup reads all its ways, and the write-combining buffer drains at full rate. The power analysis takes the macro powers of this table, not those of the Liberty. The logic figures are the plan's estimates, and the power measured on the sustained run is given in the README.
 
 .. list-table::
    :header-rows: 1
@@ -298,40 +419,43 @@ Peak power is the sustained run, in which every core fetches and loads every cyc
      - 210 mW
      - 4 x 49.6 + 2 x 6
    * - logic
-     - 200 mW
+     - about 200 mW
      - estimate for 254,000 cells
    * - peak
-     - 410 mW
+     - about 410 mW
      - 210 + 200
    * - 1.25 x peak
-     - 513 mW
+     - about 513 mW
      - IR-drop load
    * - one partition at peak
-     - 94 mW
-     - 49.6 + 200 x 56,000 / 254,000, or 2.6 W/mm2 on 36,176 um2
+     - about 94 mW
+     - 49.6 + 200 x 56,000 / 254,000, or about 3.1 W/mm2 on 30,100 um2
+   * - band at peak
+     - about 24 mW and 12 mW
+     - logic 200 x 30,000 / 254,000, and the two buffer memories
    * - one VDD bump over a partition
-     - 13 mW (19 mA at 0.7 V) at peak, 16 mW (23 mA) at 1.25 x peak
-     - 2.6 W/mm2 x 5,000 um2
+     - about 16 mW (22 mA at 0.7 V) at peak
+     - 3.1 W/mm2 x 5,000 um2
 
-The static IR drop limit of 3% at 1.25 times peak is divided between the levels, since their drops add. Drop scales with current, so the sign-off limits at the workload's peak are the shares divided by 1.25.
+The static IR drop limit of 3% at 1.25 times peak is divided between the levels, since their drops add. Drop scales with current, so the two shares at peak add up to 2.4%. They were first set at 1.8% for the top and 0.6% for the partition. After the first full pass the partition read 0.342% with its macros at Liberty power (S2), and the shares became the specification's limits below.
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - path
-     - share at 1.25 x peak
      - limit at peak
+     - at 1.25 x peak
    * - ``l1c_top``
      - bumps to partition pins, and the top's own cells
-     - 2.25%
-     - 1.8%
+     - 1.9%
+     - 2.375%
    * - ``l1c_part``
      - partition pins to its cells and macros
-     - 0.75%
-     - 0.6%
+     - 0.5%
+     - 0.625%
 
-The partition's share is larger than its density alone needs (about 0.35%), because its M5 and M6 also carry the way buses. The top's M8 and M9 carry power only and can be widened, which is why the bare-grid IR run sizes them before placement.
+The sign-off command counts the memories at their Liberty power, which is about twice the specification's, and can only add to it. Its drop figure at either level is therefore an overstatement, and is named in the README with that note. The top's M8 and M9 carry power only and can be widened, which is why the bare-grid IR run sizes them before placement.
 
 Protocol models
 ---------------
@@ -404,7 +528,7 @@ Writing the models forced the following choices, which the sections above state 
      - AXI master
    * - Stores made before a core reset carry no promise.
      - A fabric reset after the core reset can still lose them.
-     - Clocks, resets and test
+     - Clocks and resets
    * - Across cores, a refill must hold only the stores that had reached the top when the miss was accepted.
      - A store still on another core's store link is not ordered with the miss.
      - Write-combining buffer
@@ -516,4 +640,4 @@ Known risks
 RTL freeze
 ----------
 
-The RTL is frozen at commit 8b44c81. The first full pass (both levels routed to GDS and run through the sign-off command, recorded in ``runs/``) called for three RTL changes, all made before the freeze: the drop-point registers on the key link and the sweep controls (a setup miss of 44 ps on the key words to partition 3), one bank of key-word registers for each pair of partitions (1,588 router violations over a buffer memory with a bank for each partition), and a constant select for each seed word of the message link (four bench runs failed on the mutation check's reading of the RTL). The partition meets timing, and the top's remaining setup misses on its core ports come from its clock tree and the partition's input paths, not from logic depth. Any later RTL change needs a reason from a report, a review or a failing test, and is recorded in ``runs/`` with that reason.
+The RTL is frozen at commit 8b44c81. The first full pass (both levels routed to GDS and run through the sign-off command, recorded in ``runs/``) called for three RTL changes, all made before the freeze: the drop-point registers on the key link and the sweep controls (a setup miss of 44 ps on the key words to partition 3), one bank of key-word registers for each pair of partitions (1,588 router violations over a buffer memory with a bank for each partition), and a constant select for each seed word of the message link (four bench runs failed on the mutation check's reading of the RTL). The top's setup misses on its core ports in S3 came from its clock tree and the partition's input paths, not from logic depth. Any later RTL change needs a reason from a report, a review or a failing test, and is recorded in ``runs/`` with that reason.
