@@ -27,63 +27,94 @@ Clocks and resets
 
 A reset must be held low for at least four cycles of its own clock, with that clock running. Each reset pin is synchronized in two stages, so a reset takes effect on the second rising edge after the pin falls, and ends on the second rising edge after it rises. From then until the reset ends, none of the domain's ports accepts a transfer (every ``ready`` output of that domain is low, and ``msg_ready`` is low while either domain is in reset).
 
-Core ports
-----------
-
-At the top, core ``c`` (0 to 3) has its ports prefixed ``coreC_`` and is served by partition ``c``. At the partition the prefixes are ``if_`` and ``ls_``.
+Either reset may be applied alone, at any time. The partition has the core reset only.
 
 .. list-table::
    :header-rows: 1
 
-   * - signal
+   * - reset alone
+     - level
+     - effect
+   * - ``rst_core_n``
+     - partition
+     - Requests in flight get no response. The partition clears every tag macro by itself, returns to twelve store credits and no miss in flight, clears ``bist_done`` and ``bist_fail``, and keeps both core ports closed until its first rekey has completed. Its lock enables are clear until the top sends them again.
+   * - ``rst_core_n``
+     - top
+     - As above in every partition. Line registers, entries, the key generator, the rekey schedule, the lock enables in force and ``err_flags`` are cleared, and stores not yet written on AXI are lost. ``msg_seed_req`` rises and stays high until all four partitions have keys from a seed received after the reset. ``msg_ready`` is low until the reset has ended and the kept interval and lock enables have been sent to the core domain again. The fabric side starts no new AXI transaction until every transaction issued before the reset has had its response, and drops those responses.
+   * - ``rst_fabric_n``
+     - top
+     - The AXI outputs go idle with ``axi_rready`` and ``axi_bready`` low, and the transactions in flight are lost. Once the reset ends, the core side issues the cacheable reads and line writes that were in flight again. An uncacheable load in flight is answered with status 1, and an uncacheable store in flight sets bit 4 + c of ``err_flags``, because a device access must not be repeated. ``msg_ready`` is low and ``msg_seed_req`` high while the reset lasts, a packet partly received is lost, and the message link's kept values return to their reset values (section Message link). The caches go on serving hits.
+
+Core ports
+----------
+
+Core ``c`` (0 to 3) is served by partition ``c``. The partition's names begin with ``if_`` and ``ls_``, and the top adds the prefix ``coreC_`` to the same names (``core2_ls_req_wstrb``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - top
      - direction
      - width
      - description
    * - ``if_req_valid``, ``if_req_ready``
+     - ``coreC_if_req_valid``, ``coreC_if_req_ready``
      - in, out
      - 1, 1
      - a fetch request is accepted in a cycle where both are high
    * - ``if_req_op``
+     - ``coreC_if_req_op``
      - in
      - 2
      - 0 fetch, 2 lock, 3 unlock; 1 is read as a fetch
    * - ``if_req_addr``
+     - ``coreC_if_req_addr``
      - in
      - 32
      - byte address; bits 2:0 are ignored
    * - ``if_rsp_valid``
+     - ``coreC_if_rsp_valid``
      - out
      - 1
      - one cycle for each accepted request, in request order
    * - ``if_rsp_data``
+     - ``coreC_if_rsp_data``
      - out
      - 64
      - the aligned 64-bit word at ``addr[31:3]``; zero for lock and unlock, and on error
    * - ``if_rsp_status``
+     - ``coreC_if_rsp_status``
      - out
      - 2
      - 0 OK, 1 bus error, 2 lock refused, 3 lock ignored
    * - ``ls_req_valid``, ``ls_req_ready``
+     - ``coreC_ls_req_valid``, ``coreC_ls_req_ready``
      - in, out
      - 1, 1
      - as for fetch
    * - ``ls_req_op``
+     - ``coreC_ls_req_op``
      - in
      - 2
      - 0 load, 1 store, 2 lock, 3 unlock
    * - ``ls_req_addr``
+     - ``coreC_ls_req_addr``
      - in
      - 32
      - byte address; bits 2:0 are ignored
    * - ``ls_req_wdata``
+     - ``coreC_ls_req_wdata``
      - in
      - 64
      - store data, aligned to the 64-bit word
    * - ``ls_req_wstrb``
+     - ``coreC_ls_req_wstrb``
      - in
      - 8
      - byte enables of a store, and the bytes wanted by a load (used for uncacheable loads only)
    * - ``ls_rsp_valid``, ``ls_rsp_data``, ``ls_rsp_status``
+     - ``coreC_ls_rsp_valid``, ``coreC_ls_rsp_data``, ``coreC_ls_rsp_status``
      - out
      - 1, 64, 2
      - as for fetch; a store's response carries zero data
@@ -243,7 +274,111 @@ After a core reset the partition clears every tag macro by itself and keeps both
 AXI4 master
 -----------
 
-The AXI port is in the fabric domain and carries 128-bit data. It uses these AXI4 signals only: ``id``, ``addr``, ``len``, ``size`` and ``burst`` on AW and AR, ``data``, ``strb`` and ``last`` on W, ``id`` and ``resp`` on B, ``id``, ``data``, ``resp`` and ``last`` on R, and the valid and ready of each channel. Every burst is INCR. IDs are 6 bits.
+The AXI port is in the fabric domain and carries 128-bit data. It has only the AXI4 signals below, every burst is INCR, and IDs are 6 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - direction
+     - width
+     - description
+   * - ``axi_awid``
+     - out
+     - 6
+     - write ID; no two transactions in flight share an ID
+   * - ``axi_awaddr``
+     - out
+     - 32
+     - write address
+   * - ``axi_awlen``
+     - out
+     - 8
+     - beats less one, 0 or 1
+   * - ``axi_awsize``
+     - out
+     - 3
+     - 3 or 4
+   * - ``axi_awburst``
+     - out
+     - 2
+     - always 1 (INCR)
+   * - ``axi_awvalid``, ``axi_awready``
+     - out, in
+     - 1, 1
+     - write address handshake
+   * - ``axi_wdata``
+     - out
+     - 128
+     - write data
+   * - ``axi_wstrb``
+     - out
+     - 16
+     - byte enables of the beat
+   * - ``axi_wlast``
+     - out
+     - 1
+     - last beat of the burst
+   * - ``axi_wvalid``, ``axi_wready``
+     - out, in
+     - 1, 1
+     - write data handshake
+   * - ``axi_bid``
+     - in
+     - 6
+     - ID of a write response
+   * - ``axi_bresp``
+     - in
+     - 2
+     - anything but OKAY (0) is an error
+   * - ``axi_bvalid``, ``axi_bready``
+     - in, out
+     - 1, 1
+     - write response handshake; ``axi_bready`` is high outside a fabric reset
+   * - ``axi_arid``
+     - out
+     - 6
+     - read ID; no two transactions in flight share an ID
+   * - ``axi_araddr``
+     - out
+     - 32
+     - read address
+   * - ``axi_arlen``
+     - out
+     - 8
+     - beats less one, 0 or 1
+   * - ``axi_arsize``
+     - out
+     - 3
+     - 0 to 4
+   * - ``axi_arburst``
+     - out
+     - 2
+     - always 1 (INCR)
+   * - ``axi_arvalid``, ``axi_arready``
+     - out, in
+     - 1, 1
+     - read address handshake
+   * - ``axi_rid``
+     - in
+     - 6
+     - ID of a read beat
+   * - ``axi_rdata``
+     - in
+     - 128
+     - read data
+   * - ``axi_rresp``
+     - in
+     - 2
+     - anything but OKAY (0) is an error
+   * - ``axi_rlast``
+     - in
+     - 1
+     - last beat of the burst
+   * - ``axi_rvalid``, ``axi_rready``
+     - in, out
+     - 1, 1
+     - read data handshake; ``axi_rready`` is high outside a fabric reset
 
 .. list-table::
    :header-rows: 1
@@ -316,12 +451,65 @@ A packet is a header word and ``header[7:0]`` payload words. ``header[31:24]`` i
 
 A packet of another type, or of a known type with another length, is taken in whole and has no effect, so the link never stalls on it. The link keeps the last interval and lock enables, and applies them again after a core reset. A fabric reset sets them to their reset values: interval 0 and every lock enable clear.
 
+``msg_ready`` can also be low for a few fabric cycles while earlier commands wait to cross into the core domain. Commands take effect in the order of their packets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - width
+     - set by
+     - core reset
+     - fabric reset
+   * - rekey interval in force
+     - 32
+     - interval packet
+     - set again from the message link's kept copy
+     - the message link's kept copy returns to 0
+   * - lock enables in force (``ctl_lock_en``)
+     - 8
+     - lock enable packet
+     - set again from the message link's kept copy
+     - the message link's kept copy returns to 0
+   * - key generator state
+     - 128
+     - seed packets and rekeys
+     - zero
+     - unchanged
+   * - ``err_flags``
+     - 8
+     - write errors, uncacheable stores lost in a fabric reset, clear-errors packet
+     - zero
+     - bits 4 to 7 may be set
+
 Key renewal
 ~~~~~~~~~~~
 
 The key generator is a 128-bit Fibonacci LFSR ``s`` (taps 128, 126, 101 and 99). Each step outputs ``s[127]`` and shifts ``s`` left by one, with ``s[0]`` taking ``s[127] ^ s[125] ^ s[100] ^ s[98]``. A key is the next 84 output bits, the first in bit 83. A rekey of partition ``p`` loads its 16 keys in ``key_index`` order 0 to 15. The state is zero after a core reset, and a seed packet XORs into it. If the state is zero when a rekey starts, it is set to 1 first.
 
 After a core reset, the first seed starts a rekey of partitions 0 to 3 in order. From then on, when the interval is not zero, one partition is rekeyed each time the interval has passed since the last rekey began, in the order 0, 1, 2, 3, 0 and so on. A rekey does not wait for a new seed.
+
+Where commands and sweeps meet, the outcome is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - invalidate of a partition that is being rekeyed or swept
+     - the invalidate waits and sweeps its caches after the running sweep has ended
+   * - invalidate pending for the partition whose rekey starts
+     - the rekey's sweep, which clears both caches, also completes the invalidate
+   * - periodic rekey due while its partition sweeps for an invalidate
+     - the rekey starts when that sweep has ended, and the next interval counts from the rekey's start
+   * - seed packet while keys are being written
+     - the seed waits until all 16 keys of that rekey are written
+   * - clear-errors packet in the cycle in which the same flag is set
+     - the flag stays set
+   * - lock enable changed while locks or unlocks are in flight
+     - each lock or unlock uses the enable that the partition holds when the request reaches the select stage
+   * - lock enable cleared with lines locked
+     - the lines stay locked, an unlock is ignored with status 3, and only a sweep or a new enable lets them go
 
 Test ports
 ----------
