@@ -3,10 +3,81 @@ Integration notes
 
 Tetrahedrite-L1C is delivered as the routed top ``l1c_top``, which contains four instances of the hardened partition ``l1c_part``. It sits between four RV32 cores on its north edge and the system fabric and security manager on its south edge. The ports and their behaviour are specified in "Interface and behaviour", and the design in "Design specification". These notes give what the chip team needs to connect, start, test and sign off the block.
 
+Pin map
+-------
+
+The block is a strip of 1,059.264 x 179.28 um. The four partitions stand in one row along its north side, each under its core, and the top's own logic fills a band of 54 um along the south edge. Positions below are measured from the lower-left corner of the level named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``l1c_top`` edge
+     - x (um)
+     - pins
+     - layer
+   * - north
+     - 5.2 to 131.9, 270.4 to 397.1, 535.7 to 662.4, 800.9 to 927.6
+     - ``coreC_if_*`` of cores 0 to 3
+     - M3
+   * - north
+     - 131.9 to 258.6, 397.1 to 523.8, 662.4 to 789.0, 927.6 to 1,054.3
+     - ``coreC_ls_*`` of cores 0 to 3
+     - M3
+   * - south
+     - 41.2 to 222.6, 306.4 to 487.8, 571.7 to 753.0, 836.9 to 1,018.3
+     - ``scan_in`` and ``scan_out`` bits 8p to 8p + 7 of partitions 0 to 3
+     - M3
+   * - south
+     - 429.6 to 629.6
+     - ``axi_*``, ``msg_*``, ``err_flags``, ``clk_core``, ``clk_fabric``, ``rst_core_n``, ``rst_fabric_n``, ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` bits 32 to 35, ``bist_*``
+     - M5
+
+Every top pin that feeds a single partition pin stands straight across from it, at its x and on its layer, so the wire between them is a few microns long. Each core port has one BUFx2 in the rows between the partitions and the north edge, straight below its pin. The pins in the south span are at least 0.096 um apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``l1c_part`` edge
+     - x (um)
+     - pins
+   * - north
+     - 0 to 126.7
+     - ``if_*``
+   * - north
+     - 126.7 to 253.4
+     - ``ls_*``
+   * - south
+     - 36.0 to 126.7
+     - ``mr_ic_*``, ``clk_core``, ``rst_core_n``
+   * - south
+     - 126.7 to 217.4
+     - ``mr_dc_*``, ``st_*``
+   * - south
+     - 36.0 to 217.4
+     - ``rf_*``, ``key_*``, ``ctl_*``, ``scan_*``, ``test_mode``, ``bist_*``
+
+The partition is 253.368 x 118.8 um. Its signal pins are on M3, at least 0.288 um apart and 2 um from the corners, and its supply pins are its M6 straps. The outer 36 um of its south edge carry no pin, because the top's buffer memories stand under the outer corners of the end partitions.
+
 Clocks
 ------
 
 ``clk_core`` (1.05 GHz) is the clock of the cores, and every core port is timed against it. ``clk_fabric`` (800 MHz) is the fabric's clock and times the AXI port and the message link. The two clocks must be treated as asynchronous. Every crossing inside the block ends in a synchronizer or a Gray-coded FIFO pointer, and no constraint between the two clocks is needed outside it. In scan shift both clocks run at 100 MHz. The block's timing assumes each clock pin is driven by a BUFx4 and every other input by a BUFx2, with 10 fF on every output.
+
+Inside the top, ``clk_core`` drives two trees from its pin. A balanced spine of BUFx12f cells reaches the four partitions' clock pins, and each partition has its own tree behind its pin. A chain of buffers delays the tree of the band's registers until their mean arrival, at the slow corner, is within about 24 ps ahead of the mean arrival at the partitions' core port registers. The port budgets of both clocks count from the mean clock arrival at the registers of their domain, so a core, AXI or message-link register outside the block sees the block as if its own registers were clocked that much after the clock pin. The hand-off SDC names one register clock pin of the final netlist whose latency is that mean, and the Liberty views include the latency in their arcs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - latency
+     - reported by
+   * - ``clk_core`` at the top's core-domain registers, mean
+     - the top's clock tree stage, at SS on estimated wires; at every corner, the arrival at the reference pin of the hand-off SDC
+   * - ``clk_core`` at the partitions' core port registers, mean
+     - the top's clock tree stage, at SS on estimated wires, as the arrival at the partition pins plus the partition's own mean
+   * - ``clk_core`` from a partition's clock pin to its core port registers, mean
+     - the latency file written with each of the partition's views, at SS, TT and FF on extracted wires
+   * - ``clk_fabric`` at the fabric-domain registers, mean
+     - the arrival at the reference pin of the hand-off SDC, at every corner
 
 Resets and start-up
 -------------------
@@ -22,8 +93,8 @@ After a core reset the caches stay closed (``req_ready`` low on every core port)
 
 The interval and lock enables survive a core reset, so after one only the seed has to be sent again.
 
-Port timing
------------
+Port budgets
+------------
 
 .. list-table::
    :header-rows: 1
@@ -50,6 +121,33 @@ Port timing
      - 6.97 ns
 
 Every core, AXI and message-link input goes straight into a register, and every output comes straight from one. The cores abut the block, so the 0.380 ns covers the core's own logic and the wire to the pin. ``rst_core_n`` and ``rst_fabric_n`` are asynchronous at the pins. ``err_flags`` is sticky and changes only on an error or a clear packet, so a reader in another clock domain may synchronize it.
+
+The partition is closed against its own budgets, which matter only where it is used outside this top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition ports
+     - external input and output delay
+     - left inside the partition
+   * - ``if_*``, ``ls_*``
+     - 0.450 ns
+     - 0.472 ns
+   * - ``mr_*``, ``rf_*``, ``st_*``, ``key_*``, ``ctl_*``, test ports
+     - 0.380 ns
+     - 0.542 ns
+   * - every port in ``shift``
+     - 3.0 ns
+     - 6.97 ns
+
+The 450 ps on the partition's core ports are the top's 380 ps plus what the top adds in front of the partition pin: its port buffer (about 29 ps at SS), a few microns of wire (about 2 ps) and the 5% derates of the clock paths that the two levels do not share (about 40 ps), rounded to 450. "Design specification", section Budgets, gives the derivation of every budget.
+
+Supply and bumps
+----------------
+
+The block has one supply, VDD and VSS at 0.7 V, with no power switch or second domain. It is fed from bumps at 50 um pitch over the whole die, VDD and VSS alternating in a checkerboard, landing on M9. Each bump feeds the grid where its pad covers a crossing of its own net's M8 and M9 straps. The top's grid runs from the M1 and M2 rails up to M9, and M8 and M9 carry power only. Each partition lands its M6 supply pins on the top's M7 straps. The bump positions, the straps of every layer and the via arrays as built are listed in "Power grid as built", which is generated from the final databases of both levels.
+
+The static drop limit is 1.9% at the top and 0.5% in a partition at the workload's peak power, which together make 3% at 1.25 times peak. The drop is judged by the sign-off command's ``ir`` check at each level, with the bumps' feed points as the top's sources. That check counts the memories at their Liberty power, about twice the specification's figures, so its drop is an overstatement. The measured drop is listed in the README.
 
 What software sees
 ------------------
@@ -96,7 +194,7 @@ Mode ``shift`` holds ``scan_en`` and ``test_mode`` at 1 and clocks both clock po
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels into ``build/handoff/l1c_part`` and ``build/handoff/l1c_top``. Every view is made from the level's final routed database (``build/LEVEL/6_final.odb``) and committed files only, and none is committed. The partition's views are made first, because the top's timing views time each partition by the partition's own view of the same corner. Tool versions and the tool that runs each step are listed in ``tools/README.rst``.
+``make handoff`` writes the views of both levels into ``build/handoff/l1c_part`` and ``build/handoff/l1c_top``. Every view is made from the level's final routed database (``build/LEVEL/6_final.odb``) and committed files only, and none is committed. The partition's views are made first, because the top's timing views time each partition by the partition's own view of the same corner. Tool versions and the tool that runs each step are listed in the README of the tools folder ("Tools").
 
 .. list-table::
    :header-rows: 1
@@ -164,4 +262,14 @@ The SDC files are the committed constraints of each mode as read on the final la
 
 The top must be built with the views that the partition's final build writes. Each stage of the top records the hash of every file that it reads, and ``make handoff-same-views`` compares the recorded slow and fast Liberty views and LEF of the partition (synthesis, floorplan and clock tree) and its GDS (the top's stream) with the hand-off views. It fails when one differs or when no stage records it, and ``make handoff`` fails with it. The check was seen to fail on a fast view with one table value raised by 1 ps (``make handoff-same-views-refuses``). The typical view is not read by the top's build.
 
-The power grid as built, with the bump assignment, is in "Power grid as built" (``doc/grid_as_built.rst``, made by ``make grid-doc``). The static drop is judged by the sign-off command's ``ir`` check, and the March test of both final netlists is run by ``make signoff-bist``, whose record is in ``runs/bist.rst``. The block's sign-off status and measured results are listed in the repository's README.
+The power grid as built, with the bump assignment, is in "Power grid as built", made by ``make grid-doc``. The March test of both final netlists is run by ``make signoff-bist``, and its run record is "March test on the final netlists". The block's sign-off status and measured results are listed in the repository's README.
+
+Known departures
+----------------
+
+- The partition synthesizes to about 33,000 cells with all eight ways, against the plan's 56,000, and the top's logic to 78,546 cells against 30,000, most of it storage that the design states (store intakes, the entry table, line registers, crossing FIFOs and drop-point registers). The outline was sized from the synthesized cells, so the strip keeps its 5.8 to 6.2:1 shape within the die area limit.
+- The sign-off size limits (112,000 cells for the partition, 60,000 for the top) are twice the requirements' estimates of 56,000 and 30,000.
+- The memories have a typical Liberty view only, which serves every corner, so every timing figure that depends on them is an estimate. They have no layout in the PDK and stay as their abstracts in the GDS.
+- The sign-off power and drop checks count the memories at their Liberty power, about twice the specification's figures, so the power and drop figures of both levels are overstated. The command adds ``power.macro_mw`` to Liberty's figure and cannot replace it.
+- A stream of partial store hits to different words runs at one every two cycles, because the data macros have one port and no byte mask. The specification states this rate, and it stays listed against the requirement of one load or store per cycle.
+- The block is not signed off. What is open stands in ``signoff/pending`` with its figure and cause, and the README gives the status of each target. At the last whole sign-off run of the top (S3, on the earlier outline) that was setup on the core inputs into the partitions, the static drop, a clock slew at a buffer memory's leaf and the DRC deck, which was stopped before it finished. The partition's utilization was 62.4% after routing (F5) against 63%, and the partition has passed every check but has no single whole run that gives SIGNOFF PASS.
