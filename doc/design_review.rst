@@ -1,7 +1,7 @@
 Design review
 =============
 
-Findings R1 to R14 come from the design review of the first architecture, which worked concrete cases through the requirements and the first plan in three parts: ordinary operation, limits and mode changes, and budgets. Findings S1 to S6 come from a second reading of the revised plan against the requirements, in which nothing was run. Every fix below is part of the design specification. The last column names the testbench run (``+test=NAME``) or the flow step that is to cover each finding, and the results are recorded with the runs.
+Findings R1 to R14 come from the design review of the first architecture, which worked concrete cases through the requirements and the first plan in three parts: ordinary operation, limits and mode changes, and budgets. Findings S1 to S7 come from a second reading of the revised plan against the requirements, in which nothing was run. Findings V1 to V5 come from the review of the outline, clock and grid plan after the first full pass, and L1 to L7 from the runs that changed the architecture after it, each named in its row. Every fix below is part of the design specification. The last column names the testbench run (``+test=NAME``), the Murphi model, or the run of the flow or the sign-off command that covers each finding. Runs are named as in the table of runs, and a run that has not yet been made is marked so.
 
 .. list-table::
    :header-rows: 1
@@ -65,18 +65,18 @@ Findings R1 to R14 come from the design review of the first architecture, which 
    * - R11
      - serious
      - The 64x256 buffer macros, rotated to fit a 40 um band, put all their M4 pins on a horizontal edge. M4 runs horizontally, so no pin has a legal access point and the top cannot route.
-     - The buffer macros stand upright with their pin edges facing the logic, and the band is 52 um.
-     - top placement with the CI floorplan check on macro orientation, then detailed routing with no router violation
+     - The buffer macros stand upright with their pin edges facing the logic, and the band is 52 um. The band is now 54 um, with the memories at its two ends (V1).
+     - the floorplan check's macro orientation item on every top placement in CI, which CI also runs on a rotated memory and requires to fail; F9 and F11 routed with no router violation
    * - R12
      - serious
      - At 2.6 W/mm2 over a partition and one bump per rail every 5,000 um2, ASAP7 figures scale to about 2.3% of drop at the top against its 1.8% limit.
      - The split stays 2.25% at the top and 0.75% in the partition at 1.25 times peak. The top's M7 to M9 straps are sized from an IR run on the bare grid, with each bump's pad as its feed points, before the first placement.
-     - bare-grid IR run of the top, then static IR sign-off at both levels
+     - the bare-grid IR run of the top (record "Static IR drop of the bare top grid"); the sign-off ``ir`` check, passed in S2 and open in S3
    * - R13
      - moderate
      - The first outline was already at 63.25% after synthesis, and scan, hold buffers and repair add 8 to 24%, which puts the routed partition at 67 to 71%.
-     - The partition is sized for 63% after routing, first at about 36,200 um2 (272 x 133 um), and the die becomes 1,134 x 189 um.
-     - CI floorplan check on the utilization of the placed and routed partition
+     - The partition is sized for 63% after routing, first at about 36,200 um2 (272 x 133 um), and the die becomes 1,134 x 189 um. After synthesis the outline was set from the routed cell area, at 253.368 x 118.8 um (V2).
+     - the floorplan check's utilization item in CI; 62.4% in F5 (open), 63.1% in the flow in N6, not yet through sign-off
    * - R14
      - moderate
      - One core storing to two arrays in turn closes its single line register on every store. Each store then needs a macro read and write, and intake falls to about one store in two cycles for the whole top.
@@ -112,5 +112,70 @@ Findings R1 to R14 come from the design review of the first architecture, which 
      - An invalidate packet gives no sign of completion, so software cannot know when the cache is clean. A refill in flight when the sweep starts is written after it and leaves a stale line.
      - The sweep holds the ports, finishes the miss in flight first, and ``msg_ready`` stays low after the packet until every sweep is done.
      - ``message_link``, memory-side model
+   * - S7
+     - serious
+     - A core stores to a line and then stores nowhere else for a long time. Nothing closes its line register, so the store never reaches memory, and another core, or a device reading memory, never sees it.
+     - A line register that takes no store for 256 cycles closes into an entry.
+     - ``memory_order`` (a lone store in each line register of every partition must be in memory within 600 cycles)
+   * - V1
+     - serious
+     - Within 195,100 um2 and 5.8:1, four partitions at 63% leave a band of at most about 58.6 um, while the built band needed 66 um because the links crossing the buffer memories overflowed at 52 and 60 um. The nearest outline to 6:1 with a 66 um band needs 204,700 um2 and breaks the area goal.
+     - The buffer memories stand at the two ends of the band, under the outer corners of the end partitions, which keep their pins clear of the outer 36 um. No wire of the band crosses a memory, and the band is 54 um in a die of 1,059.264 x 179.28 um (5.91:1, 189,904 um2).
+     - the floorplan check's outline item (ratio and area) in CI, which CI also runs on a die 20% taller and requires to fail; T2 routed the 54 um band with no edge over and no router violation
+   * - V2
+     - moderate
+     - Putting a half's eight tag macros in a row of their own, as the revised plan suggested, takes 117.0 um of a 118.8 um half and leaves 1.7 um for four pin channels.
+     - The suggestion is dropped. Each way column keeps its tag on its data macro, and the height comes from north and south logic rows of about 7 um, with that logic moved into the wider channels.
+     - partition runs N1 to N6 at 118.26 to 118.8 um, N6 routed with no edge over
+   * - V3
+     - serious
+     - Tapping each partition's clock pin at the depth of the band's registers makes its port registers arrive 346 ps after the reference mean, which leaves the outputs 196 ps short and costs about 225 ps of hold delay on each core input at the fast corner. Aligned instead, the 346 ps lead is unshared, so its derates cost at least 35 ps, and the partition keeps at most about 20 ps at the slow corner.
+     - The partition budgets its core ports at 450 ps, the top's 380 ps plus its port buffer, wire and the unshared derates. The top builds the band's tree with the partitions off the clock, hangs the four partition pins on a balanced spine, and delays the band's tree by a chain of buffers until its mean arrival is within one stage ahead of the partitions' core port registers at SS. The fifth cycle stays in reserve.
+     - T2 in the flow (core inputs -3.1 ps, outputs +29.2 ps); the top's sign-off setup and hold at SS and FF and the flat timing of ``make signoff-flat``, not yet run on this layout
+   * - V4
+     - serious
+     - The specification's own load per partition (49.6 mW of macros and the measured logic, about 58.8 mW) is only about 1.8 times below sign-off's Liberty-based 104 mW, so the grid of the first pass would read about 1.9% even at that power, and a pending row could not stand in for a weak grid.
+     - Peak power for the grid is the macros at the specification's powers plus the measured logic. The grid is to be fixed at the cause of the threefold gap between the bare-grid run and sign-off, with margin.
+     - the sign-off ``ir`` check at both levels; the project's own drop run at the specification's power is not yet written
+   * - V5
+     - moderate
+     - The bump script rounds the die height over 50 um, so a 175 um die gets three bump rows and 37 um of edge with no bump, and the end columns sit 31.5 um in from the ends. S3's worst node already lies west of the first bump column.
+     - The bump counts are to be rounded up, with the outer bumps within 25 um of every edge. The bump script still rounds to the nearest count, which on the 1,059.264 um die leaves the end columns 29.6 um in from the ends.
+     - the bump table of "Power grid as built"; the sign-off ``ir`` check at the top
+   * - L1
+     - serious
+     - The key link and the sweep controls ran from the renewal unit into each partition in one cycle, across up to 700 um of the strip. The key words to partition 3 missed setup by 44 ps (first full pass).
+     - The key valid, the sweep controls and the lock enables are registered beside each partition. The sweep handshake is four-phase, so the extra cycle needs nothing else.
+     - F3 and every later top build; rekeys in ``core_reset`` and ``message_link``
+   * - L2
+     - serious
+     - With a bank of key-word registers for each partition, four copies of the 88 key bits ran along the band past the east buffer memory, where the band had M6 alone, and detailed routing left 1,588 violations at the memory's pin edge (F5, top).
+     - The key index and key words are registered once for each pair of partitions.
+     - F8 and every later top build, routed with no router violation; rekeys in ``message_link``
+   * - L3
+     - moderate
+     - The message link stored its seed words with a variable part-select, which the sign-off command's mutation check read as a store of words 0 and 3 only, and four bench runs failed under that reading.
+     - Each seed word has a constant select of its own.
+     - the sign-off command's bench check, 16 of 16 in S3; seeds in ``message_link`` and ``core_reset``
+   * - L4
+     - serious
+     - A laid-out binary trunk along the band, with the partition pins hung from its nodes, split at the die's centre, where most of the band's logic lies. Paths across the centre shared only the root, and the 5% derates of about 650 ps of unshared clock path on each side left the write-combining buffer's control 193 ps short (run T1).
+     - The tree builder builds the band's whole tree, so its registers and clock gates are balanced together, and only the partition pins hang from a spine of their own.
+     - T2 in the flow (core ports within 3 ps, and the worst path, -166.4 ps, that of L5); the top's sign-off run, not yet made on this layout
+   * - L5
+     - serious
+     - With the band's tree and the spine of T2, the store link of each partition missed setup into its intake queue in the write-combining buffer by up to 166 ps, because the placer put partition 3's queue about 600 um from the partition (run T2).
+     - Each partition's intake queue stands in the drop-point region under it, and the intakes' line registers in a region beside the write-combining memory.
+     - a top build on this floorplan, not yet recorded
+   * - L6
+     - moderate
+     - At the 450 ps port budget, the clock gates of the request queues, whose enables come straight from the core request inputs, are clocked about 300 ps ahead of the mean, and the enable of one missed setup by 1.2 ps (run N5).
+     - Each such gate takes its clock through one more buffer, which moves it and its registers together by about 25 ps.
+     - N6 in the flow (setup +25.0 ps, hold +10.1 ps); the partition's sign-off run, not yet made on this outline
+   * - L7
+     - moderate
+     - At the 450 ps port budget the placer drew the request copies toward the north pins, and global routing left one or two gcell edges over at the mouths of the data cache's channels and at the south pins, which a 42 um clearance had packed together (runs N2 to N4).
+     - Placement runs at a density of 0.56 and heeds the routing estimate, the south pins keep clear of the outer 36 um only, and they stand at least two tracks apart.
+     - N5 and N6, with no gcell edge over at global route
 
 Checked and found to hold in the first round: macro counts and widths (16 KB per cache, 28-bit tags), the timing budgets of the port, index and compare paths, the buffer drain rates, the sweep length, the victim guarantee with way 7 unlocked, pin counts on every edge, and the cell counts against the sign-off capacity.
