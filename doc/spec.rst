@@ -247,7 +247,7 @@ Partition
      - 36.0 to 217.4 um
      - the outer 36 um at each end are kept clear, because the top's buffer memory and its 2 um halo reach 35.25 um under the end partitions
 
-The partition is 253.368 x 118.8 um. The instruction cache is the west half and the data cache the east half, each under its own core port. Each half is a 4 x 2 array of way columns, and a way column is a tag macro standing on its data macro, with both pin edges on the same side. The tag's lowest output pin lies 48 nm above its edge, too close to the data macro's blockage to be reached, which is why the two macros are 0.54 um apart. Columns pair up with their pin edges facing across a channel of about 23.7 um, and the west column of each pair is mirrored. Each channel holds its pair's request copies, age flops and the logic that feeds only its four macros, in a placement region found from the macros' names and their fan-in. The two rows of columns leave a gap of 6.81 um between them (6.75 um set, on the 0.27 um row grid), which carries the east-west wires of each half. At 5.13 and 6.27 um one or two gcell edges there ended a track over their capacity.
+The partition is 253.368 x 118.8 um. The instruction cache is the west half and the data cache the east half, each under its own core port. Each half is a 4 x 2 array of way columns, and a way column is a tag macro standing on its data macro, with both pin edges on the same side. The two macros stand 0.54 um apart, because the tag's lowest output pin lies 48 nm above its edge, too close to the data macro's blockage to be reached. Columns pair up with their pin edges facing across a channel of about 23.7 um, and the west column of each pair is mirrored. Each channel holds its pair's request copies, age flops and the logic that feeds only its four macros, in a placement region found from the macros' names and their fan-in. The two rows of columns leave a gap of 6.81 um between them (6.75 um set, on the 0.27 um row grid), which carries the east-west wires of each half. At 5.13 and 6.27 um one or two gcell edges there ended a track over their capacity.
 
 The logic rows along the north and south edges are about 7 um each. The north row holds the port registers, way select and response registers, and the south row the miss, store and refill logic over the link pins. The key registers and the March engine stand in a region of the 16.2 um middle between the halves. Placement is timing and routing driven at a density of 0.56. The 450 ps core port budget draws the request copies toward the north pins, and at 0.60 the channel mouths at the row gap ended a track or two over.
 
@@ -352,7 +352,7 @@ The partition's grid has M1 and M2 rails, M5 straps and M6 straps, with its supp
 
 The top's grid has M1 and M2 rails, M5 and M6 straps as in the partition, one M6 pair along the port buffer rows north of the partitions, and M7, M8 and M9 straps over the whole die. The partitions join the M7 straps from their own M6 pins, and the buffer memories join M5 from their M4 pins. The V6 and V8 arrays have a wider cut pitch than the via rules give, which the DRC deck asks for. Each layer above M6 repeats at a pitch that divides the bump pitch, with VDD a quarter pitch from a bump column or row and VSS three quarters, so every bump pad covers straps of both nets.
 
-The bumps are placed by the grid's bump script at 50 um pitch in a VDD and VSS checkerboard over the whole die, with 20 um pads, so each rail has one bump per 5,000 um2. They are not terminals of the database. Each bump feeds the grid where its pad covers a crossing of its own net's M8 and M9 straps, and the same points are written into the sign-off configuration as the top's power sources. The M7 to M9 straps were sized from a static IR run on the bare grid before placement, with the partitions and buffer memories at the peak powers below and the band's share spread over the taps of its rows.
+The bumps are placed by the grid's bump script at 50 um pitch in a VDD and VSS checkerboard over the whole die, so each rail has one bump per 5,000 um2. They are not terminals of the database. Each bump feeds the grid where its pad covers a crossing of its own net's M8 and M9 straps, and the same points are written into the sign-off configuration as the top's power sources. The M7 to M9 straps were sized from a static IR run on the bare grid before placement, with the partitions and buffer memories at the peak powers below and the band's share spread over the taps of its rows.
 
 Budgets
 -------
