@@ -70,7 +70,7 @@ Findings R1 to R14 come from the design review of the first architecture, which 
    * - R12
      - serious
      - At 2.6 W/mm2 over a partition and one bump per rail every 5,000 um2, ASAP7 figures scale to about 2.3% of drop at the top against its 1.8% limit.
-     - The split stays 2.25% at the top and 0.75% in the partition at 1.25 times peak. The top's M7 to M9 straps are sized from an IR run on the bare grid, with each bump's pad as its feed points, before the first placement.
+     - The split stays 2.25% at the top and 0.75% in the partition at 1.25 times peak. The top's M7 to M9 straps are sized from an IR run on the bare grid, with each bump's pad as its feed points, before the first placement. After the first full pass the shares became the specification's limits of 1.9% at the top and 0.5% in the partition at peak.
      - the bare-grid IR run of the top (record "Static IR drop of the bare top grid"); the sign-off ``ir`` check, passed in S2 and open in S3
    * - R13
      - moderate
