@@ -87,7 +87,7 @@ Resets and start-up
 After a core reset the caches stay closed (``req_ready`` low on every core port) until they have keys from a fresh seed. The start-up is:
 
 #. Run both clocks and release both resets.
-#. ``msg_seed_req`` is high. The security manager sends a seed packet, and the rekey interval and lock enables where they differ from the kept values. After a fabric reset, and after the first reset of both domains, the interval is 0 and every lock enable is clear.
+#. ``msg_seed_req`` is high. The security manager sends a seed packet, and the rekey interval and lock enables where they differ from the kept values. After the first reset of both domains the interval is 0 and every lock enable is clear. A fabric reset alone leaves the values in use, but clears the copies that the link sends again after a core reset, so the interval and lock enables must be sent again after every fabric reset.
 #. The seed starts a rekey of partitions 0 to 3 in order. Each takes about 90 core cycles (the 64-cycle tag sweep, 16 key writes and the handshake), and each core's ports open when its own partition is done.
 #. ``msg_seed_req`` falls when all four partitions have keys.
 

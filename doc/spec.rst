@@ -160,7 +160,7 @@ The key renewal unit expands seed packets through the LFSR of "Interface and beh
 
 The key link, the sweep requests and the lock enables leave the renewal unit through one register stage, like the refill bus, so none of them crosses the strip into a partition in one cycle and every partition sees them with the same latency. The key valid and the controls are registered for each partition. The 88 bits of key index and key word are registered once for each pair of partitions, under the channel between the two, so the band carries two copies of them rather than four. With a copy for each partition, global routing overflowed at a buffer memory while the memories stood at the band's centre. The sweep handshake is four-phase, so the extra cycle lengthens a rekey by two cycles and changes nothing else. ``ctl_sweep_done`` returns to the renewal unit's own input register.
 
-The message link receiver lies in the fabric domain and passes commands into the core domain. Packets of unknown type or length are consumed whole and dropped. The receiver keeps the last interval and lock enables and applies them again after a core reset. A fabric reset returns them to their reset values, interval 0 and every lock enable clear, and applies those. ``msg_ready`` is low while either domain is in reset, and from an invalidate packet until its sweeps are done.
+The message link receiver lies in the fabric domain and passes commands into the core domain. Packets of unknown type or length are consumed whole and dropped. The receiver keeps the last interval and lock enables and sends them again after a core reset. A fabric reset clears the receiver's copies to interval 0 and every lock enable clear and sends nothing, because the core domain still holds the values in use. A core reset after a fabric reset therefore applies the cleared values, unless the security manager has sent the interval and lock enables again. ``msg_ready`` is low while either domain is in reset, and from an invalidate packet until its sweeps are done.
 
 Clocks and resets
 -----------------
