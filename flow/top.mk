@@ -2,7 +2,8 @@ TOP_NETLIST := $(TOP_DIR)/1_synth.v
 PART_FAST_VIEW_LIB := $(PART_DIR)/l1c_part_fast.lib
 TOP_LAYOUT_ENV = RESULTS=$(TOP_DIR) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) CORNER_LIBS="$(SLOW_LIBS)" \
 	MACRO_LIBS="$(TOP_MACRO_LIBS) $(PART_VIEW_LIB)" MACRO_LEFS="$(TOP_MACRO_LEFS) $(PART_VIEW_LEF)" \
-	FAST_MACRO_LIBS="$(TOP_MACRO_LIBS) $(PART_FAST_VIEW_LIB)"
+	FAST_MACRO_LIBS="$(TOP_MACRO_LIBS) $(PART_FAST_VIEW_LIB)" \
+	PART_LATENCY_SLOW=$(PART_DIR)/l1c_part_slow.latency PART_LATENCY_FAST=$(PART_DIR)/l1c_part_fast.latency
 
 # floorplan, with the partitions placed from their abstract view
 TOP_FLOORPLAN_INPUTS := $(TOP_NETLIST) $(PART_VIEW_LEF) $(PART_VIEW_LIB) \
@@ -40,7 +41,8 @@ $(TOP_DIR)/3_ports.odb: $(TOP_DIR)/stamps/3_ports.sha
 
 # clock tree, then setup and hold repair at both corners
 TOP_CORNER_SCRIPTS := flow/read_corners.tcl flow/corner_slack.tcl
-TOP_CTS_INPUTS := $(TOP_DIR)/3_ports.odb $(TOP_SDC) $(PART_FAST_VIEW_LIB) flow/top/cts.tcl $(TOP_CORNER_SCRIPTS) flow/top.mk
+TOP_CTS_INPUTS := $(TOP_DIR)/3_ports.odb $(TOP_SDC) $(PART_FAST_VIEW_LIB) $(PART_DIR)/l1c_part_slow.latency \
+  $(PART_DIR)/l1c_part_fast.latency flow/top/cts.tcl $(TOP_CORNER_SCRIPTS) flow/top.mk
 $(eval $(call stamp,$(TOP_DIR)/stamps/4_cts.sha,$(TOP_CTS_INPUTS),))
 
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/stamps/4_cts.sha

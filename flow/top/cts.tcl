@@ -52,12 +52,118 @@ foreach inst [$block getInsts] {
     puts "cts: [$inst getName] will join the clock of [[$nearest getInst] getName]"
 }
 
-# tree
-# Skew is held under the 30 ps that port registers may stand from the mean arrival. The partitions'
-# insertion delays come from their views (max_clock_tree_path), so the tree reaches their pins that
-# much earlier.
+# clk_core distribution
+# The tree builder builds the band's tree from the clock port, with the partitions taken off the clock.
+# The partitions' clock pins then hang from a balanced spine of their own, laid out here just below the
+# partitions: a root midway between the two middle partition pins, fed from the port, a node midway
+# between each pair of pins, reached over a repeater, and a tap under each pin. The band's tree waits
+# behind a chain of buffers at its root until its registers arrive, on average at the slow corner, within
+# one stage ahead of the partitions' core port registers, whose mean arrival behind the pin comes from
+# the partition's views.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core_box [$block getCoreArea]
+set core_net [[$block findBTerm clk_core] getNet]
+proc clock_buffer {name master x y} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    return $inst
+}
+proc output_net {inst} {
+    return [[$inst findITerm Y] getNet]
+}
+set part_pins {}
+foreach iterm [$core_net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "l1c_part"} {
+        lappend part_pins $iterm
+        $iterm disconnect
+    }
+}
+if {[llength $part_pins] != 4} {
+    error "cts: [llength $part_pins] partition clock pins, not 4"
+}
+set part_pins [lsort -command {apply {{a b} {expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}}}} $part_pins]
+
+# band tree
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
     -max_skew 25
+set band_roots [lmap iterm [$core_net getITerms] {$iterm getInst}]
+
+# partition spine
+set port_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set part_bottom [$core_box yMax]
+foreach iterm $part_pins {
+    set part_bottom [expr {min($part_bottom, [[[$iterm getInst] getBBox] yMin])}]
+}
+set spine_y [expr {$part_bottom - round(6.0 * $dbu)}]
+set pin_x [lmap iterm $part_pins {lindex [$iterm getAvgXY] 1}]
+set root_x [expr {([lindex $pin_x 1] + [lindex $pin_x 2]) / 2}]
+set spine_root [clock_buffer clock_spine_root BUFx12f_ASAP7_75t_R $root_x $spine_y]
+[$spine_root findITerm A] connect $core_net
+set taps {}
+foreach pair {0 1} name {west east} {
+    set first [lindex $pin_x [expr {2 * $pair}]]
+    set second [lindex $pin_x [expr {2 * $pair + 1}]]
+    set node_x [expr {($first + $second) / 2}]
+    set repeater [clock_buffer clock_spine_${name}_repeater BUFx12f_ASAP7_75t_R [expr {($root_x + $node_x) / 2}] $spine_y]
+    [$repeater findITerm A] connect [output_net $spine_root]
+    set node [clock_buffer clock_spine_$name BUFx12f_ASAP7_75t_R $node_x $spine_y]
+    [$node findITerm A] connect [output_net $repeater]
+    foreach index [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
+        set iterm [lindex $part_pins $index]
+        set tap [clock_buffer clock_partition_tap_$index BUFx12f_ASAP7_75t_R [lindex $pin_x $index] \
+            [expr {$spine_y + round(2.0 * $dbu)}]]
+        [$tap findITerm A] connect [output_net $node]
+        $iterm connect [output_net $tap]
+        lappend taps $tap
+    }
+}
+puts "cts: partition spine rooted at [format %.1f [expr {$root_x / double($dbu)}]] um, taps under [llength $taps] pins"
+
+# alignment
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+set latency_file [open $::env(PART_LATENCY_SLOW)]
+set part_latency [lindex [read $latency_file] 0]
+close $latency_file
+set band_pins [get_pins -of_objects [get_cells -filter "ref_name != l1c_part" [all_registers -clock clk_core -edge_triggered]] \
+    -filter "is_clock"]
+set part_clock_pins [get_pins -hierarchical */clk_core]
+set head_x [lindex [[lindex $band_roots 0] getLocation] 0]
+set head_y [lindex [[lindex $band_roots 0] getLocation] 1]
+set delays {}
+for {set stage 0} {$stage < 40} {incr stage} {
+    set band [mean_arrival $band_pins]
+    set part [expr {[mean_arrival $part_clock_pins] + $part_latency}]
+    puts [format "cts: alignment stage %d band %.1f partitions %.1f ps" $stage $band $part]
+    # the band stops up to one stage ahead of the partitions, since the core outputs had 30 ps more
+    # in hand than the inputs when the two met
+    if {$part - $band < 24.0} break
+    set delay [clock_buffer clock_band_delay_$stage BUFx4f_ASAP7_75t_R [expr {$head_x - ($stage + 1) * 2 * $dbu}] $head_y]
+    foreach root $band_roots {
+        [$root findITerm A] disconnect
+        [$root findITerm A] connect [output_net $delay]
+    }
+    [$delay findITerm A] connect $core_net
+    set band_roots [list $delay]
+    lappend delays $delay
+    estimate_parasitics -placement
+}
+puts [format "cts: %d delay stages; band %.1f against partitions %.1f ps at the slow corner" [llength $delays] $band $part]
 
 # Each memory's clock pin gets a buffer of its own beside its register's leaf buffer, as strong and fed from
 # the same net. Hung on the leaf itself, it slowed that leaf's edges to 71 ps at the typical corner.
