@@ -20,10 +20,10 @@ set part_width [expr {[$part_master getWidth] / double($dbu)}]
 set part_height [expr {[$part_master getHeight] / double($dbu)}]
 set channel 12.0
 set edge 5.0
-# The buffer memories block M1 to M4 over 46.8 um of the band, and every east-west wire of the
-# band crosses them on M6 or in the strip above them. The band is 66 um rather than 52 to give
-# that strip room, because at 52 and at 60 um global routing overflowed over the west memory.
-set band 66.0
+# The buffer memories stand at the two ends of the band, under the outer corners of the end partitions,
+# which keep their pins clear of them. No wire of the band then has to cross a memory, where only M6
+# runs east-west, so the band is sized by its logic and routing.
+set band 54.0
 set halo 2.0
 set core_margin 1.08
 set south_margin 2.0
@@ -54,7 +54,7 @@ foreach inst [$block getInsts] {
     puts "floorplan: [$inst getName] serves core $core at $x $part_y"
 }
 
-# buffer macros upright at the band's centre, pin edges facing the logic between them
+# buffer memories upright at the band's two ends, pin edges facing the logic between them
 set buffers {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
@@ -66,7 +66,6 @@ if {[llength $buffers] != 2} {
 }
 set buffers [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $buffers]
 set centre [expr {$die_width / 2.0}]
-set logic_gap 80.0
 # the memories' M4 pins lie 0.012 um above a multiple of 0.048, so the origin goes on a common
 # multiple of the M4 track pitch and the row height to put every pin on a track
 set buffer_y [snap [expr {$south_margin + 0.5}] 2.16]
@@ -75,9 +74,10 @@ set east [lindex $buffers 1]
 set buffer_width [expr {[[$west getMaster] getWidth] / double($dbu)}]
 # all pins are on the left edge in R0, so the west macro is mirrored to face east
 place_macro -macro_name [$west getName] -orientation MY -exact \
-    -location [list [snap [expr {$centre - $logic_gap / 2 - $buffer_width}] 0.432] $buffer_y]
+    -location [list [snap $edge 0.432] $buffer_y]
 place_macro -macro_name [$east getName] -orientation R0 -exact \
-    -location [list [snap [expr {$centre + $logic_gap / 2}] 0.432] $buffer_y]
+    -location [list [snap [expr {$die_width - $edge - $buffer_width}] 0.432] $buffer_y]
+puts "floorplan: [$west getName] at the west end, [$east getName] at the east end"
 
 # keep-outs
 foreach inst [$block getInsts] {
@@ -91,18 +91,6 @@ foreach inst [$block getInsts] {
         [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
         [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
     $blockage setSoft 0
-}
-
-# open strip over the buffer memories
-# Only M6 crosses a memory, so every east-west wire of the band that passes one is squeezed into
-# the strip above it. Cells are kept out of that strip to leave its M2 and M4 to those wires. The
-# blockage is soft because the taps of its rows stand there.
-foreach inst $buffers {
-    set box [$inst getBBox]
-    set margin [expr {round($halo * $dbu)}]
-    set blockage [odb::dbBlockage_create $block [expr {[$box xMin] - $margin}] [expr {[$box yMax] + $margin}] \
-        [expr {[$box xMax] + $margin}] [expr {round(($part_y - $halo) * $dbu)}]]
-    $blockage setSoft 1
 }
 
 # rows and taps
@@ -161,5 +149,72 @@ place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.096
 
 # scan flops
 source flow/scan_swap.tcl
+
+# drop-point regions
+# Each partition's key and control registers stand in the band right under it, and each pair's key words
+# under the channel between its two partitions, so that the wires from them into the partitions stay short.
+# So does the queue of the partition's store intake in the write-combining buffer, which its store link
+# writes directly; placed freely, a queue stood up to 600 um from its partition. The rest of the intake,
+# whose lines go to the buffer memory, stays free, since the queue is read a cycle after it is written.
+# The regions are made after the scan swap, which replaces the flops that they hold.
+set parts {}
+foreach index {0 1 2 3} {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "l1c_part" && [string match "g_part*\\\[$index\\\]*" [string map {\\ {}} [$inst getName]]]} {
+            lappend parts $inst
+        }
+    }
+}
+if {[llength $parts] != 4} {
+    error "floorplan: found [llength $parts] partitions by index, not 4"
+}
+set drop_depth [expr {round(16.0 * $dbu)}]
+set drop_top [expr {round(($part_y - $halo) * $dbu)}]
+set key_bits 0
+foreach inst [$block getInsts] {
+    if {[regexp {^key_data\[(\d+)\]} [string map {\\ {}} [$inst getName]] -> bit]} {
+        incr key_bits
+    }
+}
+set key_bits [expr {$key_bits / 2}]
+set members {}
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^(key_valid|ctl_sweep_req|ctl_sweep_rekey)\[(\d+)\]} $name -> signal bit]} {
+        dict lappend members part$bit $inst
+    } elseif {[regexp {^(ctl_sweep_cache|ctl_lock_en)\[(\d+)\]} $name -> signal bit]} {
+        dict lappend members part[expr {$bit / 2}] $inst
+    } elseif {[regexp {^key_index\[(\d+)\]} $name -> bit]} {
+        dict lappend members pair[expr {$bit / 4}] $inst
+    } elseif {[regexp {^key_data\[(\d+)\]} $name -> bit]} {
+        dict lappend members pair[expr {$bit / $key_bits}] $inst
+    } elseif {[regexp {^u_wcb\.g_intake\[(\d+)\]\.u_intake\.queue} $name -> part]} {
+        dict lappend members part$part $inst
+    }
+}
+foreach part $parts index {0 1 2 3} {
+    set box [$part getBBox]
+    dict set drop_boxes part$index [list [$box xMin] [expr {$drop_top - $drop_depth}] [$box xMax] $drop_top]
+}
+foreach pair {0 1} {
+    set west [[lindex $parts [expr {2 * $pair}]] getBBox]
+    set east [[lindex $parts [expr {2 * $pair + 1}]] getBBox]
+    set reach [expr {round(60.0 * $dbu)}]
+    dict set drop_boxes pair$pair [list [expr {[$west xMax] - $reach}] [expr {$drop_top - $drop_depth}] \
+        [expr {[$east xMin] + $reach}] $drop_top]
+}
+dict for {name box} $drop_boxes {
+    if {![dict exists $members $name]} {
+        error "floorplan: no drop-point registers for $name"
+    }
+    set region [odb::dbRegion_create $block drop_$name]
+    odb::dbBox_create $region {*}$box
+    $region setRegionType INCLUSIVE
+    set group [odb::dbGroup_create $region drop_$name]
+    foreach inst [dict get $members $name] {
+        $group addInst $inst
+    }
+    puts "floorplan: region drop_$name holds [llength [dict get $members $name]] registers"
+}
 
 write_db $out/2_1_floorplan.odb
