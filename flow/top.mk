@@ -130,6 +130,10 @@ $(TOP_DIR)/3_place.check.txt: $(TOP_DIR)/3_place.def $(CHECK_SCRIPT) $(wildcard 
 $(TOP_DIR)/bad_rotated.def: $(TOP_DIR)/3_place.def
 	awk '!done && / fakeram7_64x256 .* (N|FN) ;$$/ { sub(/ (N|FN) ;$$/, " W ;"); done = 1 } { print }' $< > $@
 
+# and a die 20% taller than the one placed, which breaks the aspect ratio and the area goal
+$(TOP_DIR)/bad_outline.def: $(TOP_DIR)/3_place.def
+	awk '!done && /^DIEAREA / { $$8 = int($$8 * 1.2); done = 1 } { print }' $< > $@
+
 .PHONY: floorplan-top grid-top ir-top place-top picture-top picture-final-top check-floorplan check-floorplan-refuses
 floorplan-top: $(TOP_DIR)/2_1_floorplan.odb
 grid-top: $(TOP_DIR)/2_2_grid.odb
@@ -138,11 +142,13 @@ place-top: $(TOP_DIR)/3_place.def
 picture-top: $(TOP_DIR)/3_place.png
 picture-final-top: $(TOP_DIR)/6_final.png
 check-floorplan: $(PART_DIR)/3_place.check.txt $(TOP_DIR)/3_place.check.txt
-check-floorplan-refuses: $(TOP_DIR)/bad_rotated.def $(CHECK_SCRIPT)
-	@if LEVEL=l1c_top DEF=$< MACRO_LEFS="$(TOP_MACRO_LEFS) $(PART_VIEW_LEF)" \
-		$(OPENROAD_RUN) $(CHECK_SCRIPT) > $(TOP_DIR)/bad_rotated.log 2>&1; then \
-		echo "floorplan check passed a rotated macro"; exit 1; fi
-	@grep -E '^FAIL |^floorplan check' $(TOP_DIR)/bad_rotated.log
+check-floorplan-refuses: $(TOP_DIR)/bad_rotated.def $(TOP_DIR)/bad_outline.def $(CHECK_SCRIPT)
+	@for bad in bad_rotated bad_outline; do \
+		if LEVEL=l1c_top DEF=$(TOP_DIR)/$$bad.def MACRO_LEFS="$(TOP_MACRO_LEFS) $(PART_VIEW_LEF)" \
+			$(OPENROAD_RUN) $(CHECK_SCRIPT) > $(TOP_DIR)/$$bad.log 2>&1; then \
+			echo "floorplan check passed $$bad.def"; exit 1; fi; \
+		grep -E '^FAIL |^floorplan check' $(TOP_DIR)/$$bad.log; \
+	done
 FLOW_TARGETS += place-top ir-top
 
 # the pictures in the documents, scaled down from the routed layouts

@@ -44,6 +44,8 @@ set targets {
         north {core*}
         south {axi_* msg_* err_*}
         channel 12.0
+        aspect {5.8 6.2}
+        die_area 195100
         chains 36
     }
 }
@@ -298,6 +300,18 @@ if {$level eq "l1c_part"} {
     }
     result "way columns" [expr {[llength $data] == 16 && [llength $tags] == 16 && [llength $wrong] == 0}] \
         "[llength $data] data and [llength $tags] tag macros, [llength $wrong] misplaced [lrange $wrong 0 1]"
+}
+
+# outline
+if {[dict exists $target aspect]} {
+    set die_width [expr {[$die dx] / $dbu}]
+    set die_height [expr {[$die dy] / $dbu}]
+    set ratio [expr {$die_width / $die_height}]
+    set area [expr {$die_width * $die_height}]
+    lassign [dict get $target aspect] ratio_min ratio_max
+    result outline [expr {$ratio >= $ratio_min && $ratio <= $ratio_max && $area <= [dict get $target die_area]}] \
+        [format "die %.2f x %.2f um, %.2f:1 (%.1f to %.1f), %.0f um2 (at most %.0f)" $die_width $die_height $ratio \
+            $ratio_min $ratio_max $area [dict get $target die_area]]
 }
 
 # channels between partitions
