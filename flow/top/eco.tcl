@@ -84,7 +84,9 @@ global_connect
 if {$touched} {
     detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $out/6_final.drc.rpt -verbose 1
 } else {
+    # the copy keeps the routed report's time, which would leave this stage older than its stamp
     file copy -force $out/5_2_route.drc.rpt $out/6_final.drc.rpt
+    file mtime $out/6_final.drc.rpt [clock seconds]
 }
 global_connect
 
