@@ -6,7 +6,8 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 }
 read_db $out/2_1_floorplan.odb
 source flow/top/bumps.tcl
-set core [[ord::get_db_block] getCoreArea]
+set block [ord::get_db_block]
+set core [$block getCoreArea]
 set core_x [expr {[$core xMin] / double($dbu)}]
 set core_y [expr {[$core yMin] / double($dbu)}]
 
@@ -22,20 +23,16 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 # one M6 pair runs along the port buffer rows north of the partitions, which no other M6 strap reaches
-set part_top 0
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq "l1c_part"} {
-        set part_top [expr {max($part_top, [[$inst getBBox] yMax])}]
-    }
-}
+set partitions [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "l1c_part" ? $inst : [continue]}}]
+set part_top [tcl::mathfunc::max {*}[lmap inst $partitions {[$inst getBBox] yMax}]]
 set halo 2.0
 set port_rows_centre [expr {(($part_top + [$core yMax]) / double($dbu) + $halo) / 2.0}]
 set m6_offset [expr {fmod($port_rows_centre - $core_y - (2 * 0.288 + 0.096) / 2.0, 5.4)}]
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset $m6_offset
 
 # straps above M6
-# each layer repeats at a pitch that divides the bump pitch, VDD a quarter pitch right of (or above)
-# a bump column (or row) and VSS three quarters, so every pad covers straps of both nets
+# Each layer repeats at a pitch that divides the bump pitch, VDD a quarter pitch right of (or above)
+# a bump column (or row) and VSS three quarters, so every pad covers straps of both nets.
 proc bump_offset {first_bump origin pitch width} {
     set centre [expr {$first_bump + $pitch / 4.0 - $origin - $width / 2.0}]
     return [expr {fmod(fmod($centre, $pitch) + $pitch, $pitch)}]
@@ -44,12 +41,13 @@ set m7_width 0.544
 set m7_pitch 10.0
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] \
     -pitch $m7_pitch -offset [bump_offset $bump_x0 $core_x $m7_pitch $m7_width]
-set m8_width 1.2
+# wide straps on M8 and M9 keep the wide-metal spacing of 1 um, and M8 is at most 2 um wide
+set m8_width 1.4
 set m8_pitch 5.0
 add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] \
     -pitch $m8_pitch -offset [bump_offset $bump_y0 $core_y $m8_pitch $m8_width]
-set m9_width 1.2
-set m9_pitch 5.0
+set m9_width 4.0
+set m9_pitch 10.0
 add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] \
     -pitch $m9_pitch -offset [bump_offset $bump_x0 $core_x $m9_pitch $m9_width]
 
@@ -62,9 +60,17 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# partitions join the M7 straps from their own M6 pins
+# partitions
+# A partition's supply pins are full-width M6 straps, which the drop analysis feeds at their middle and
+# their west end, so a V6 stack must land close to both. The M7 pairs over a partition repeat at a pitch
+# that divides its width, counted from its west edge. The top routes no signal on M7 over a partition.
+set part_width [expr {[[[lindex $partitions 0] getBBox] dx] / double($dbu)}]
+set part_m7_pitch [expr {$part_width / round($part_width / 2.5)}]
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells l1c_part -halo [lrepeat 4 $halo]
+add_pdn_stripe -grid partition -layer M7 -width $m7_width -spacing [expr {$part_m7_pitch / 2 - $m7_width}] \
+    -pitch $part_m7_pitch -offset [expr {$halo + $part_m7_pitch / 4.0 - $m7_width / 2.0}]
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid partition -layers {M7 M8}
 
 # buffer macros have their supply pins on M4
 define_pdn_grid -name buffer -voltage_domains CORE -macro -cells fakeram7_64x256 -halo [lrepeat 4 $halo]
@@ -77,3 +83,4 @@ foreach net {VDD VSS} {
     check_power_grid -net $net -dont_require_terminals
 }
 write_db $out/2_2_grid.odb
+write_def $out/2_2_grid.def
