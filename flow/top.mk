@@ -21,9 +21,10 @@ $(TOP_DIR)/2_2_grid.odb $(TOP_DIR)/2_2_grid.def &: $(TOP_DIR)/stamps/2_2_grid.sh
 	$(TOP_LAYOUT_ENV) $(PNR_RUN) flow/top/grid.tcl 2>&1 | tee $(TOP_DIR)/2_2_grid.log > /dev/null
 
 # static drop of the bare grid at peak power, fed from the bumps, in the solver that sign-off uses
-$(TOP_DIR)/ir_bare_grid/power_sources.toml: $(TOP_DIR)/2_2_grid.def flow/top/ir_bare_grid.tcl flow/top/bumps.tcl
+$(TOP_DIR)/ir_bare_grid/power_sources.toml: $(TOP_DIR)/2_2_grid.def flow/top/ir_bare_grid.tcl flow/top/bumps.tcl flow/drop.tcl
 	@mkdir -p $(@D)
-	$(TOP_LAYOUT_ENV) openroad -threads $(THREADS) -no_init -no_splash -exit flow/top/ir_bare_grid.tcl 2>&1 | tee $(@D)/ir.log > /dev/null
+	$(TOP_LAYOUT_ENV) LIMIT_PCT=$$(sed -n 's/^ir_drop_pct *= *//p' signoff/l1c_top.limits.toml) \
+	openroad -threads $(THREADS) -no_init -no_splash -exit flow/top/ir_bare_grid.tcl 2>&1 | tee $(@D)/ir.log > /dev/null
 
 # placement
 TOP_PLACE_INPUTS := $(TOP_DIR)/2_2_grid.odb $(TOP_SDC) flow/top/place.tcl flow/scan_stitch.tcl flow/read_libs.tcl flow/top.mk

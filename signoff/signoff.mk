@@ -24,11 +24,11 @@ signoff-top:
 	signoff run signoff/l1c_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/l1c_top
 
 signoff-scripts: signoff-scan signoff-scan-refuses signoff-xcheck signoff-xcheck-refuses \
-	signoff-bist signoff-bist-refuses signoff-flat signoff-targets
+	signoff-bist signoff-bist-refuses signoff-flat signoff-targets signoff-drop signoff-drop-refuses
 
 # every simulation and layout session already takes SIGNOFF_THREADS, so they run one at a time
 .NOTPARALLEL: signoff-scripts signoff-scan signoff-scan-refuses signoff-xcheck signoff-xcheck-refuses \
-	signoff-bist signoff-bist-refuses signoff-flat signoff-targets \
+	signoff-bist signoff-bist-refuses signoff-flat signoff-targets signoff-drop signoff-drop-refuses \
 	$(VERIF_DIR)/flat/summary.txt $(VERIF_DIR)/targets/summary.txt
 
 # gate-level cell models
@@ -260,3 +260,5 @@ $(VERIF_DIR)/targets/summary.txt: $(VERIF_DIR)/targets/l1c_part.check.log $(VERI
 
 .PHONY: signoff-targets
 signoff-targets: $(VERIF_DIR)/targets/summary.txt
+
+include signoff/drop.mk

@@ -9,19 +9,7 @@ source flow/top/bumps.tcl
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
-# The solver takes each layer's resistance per micron times its minimum width. Only the platform's
-# layer and via values are read, since its wire estimates need a linked Liberty. The platform gives
-# M8 and M9 none, so both take the value that sign-off uses.
-set_cmd_units -time ps -capacitance fF -resistance kOhm -distance um
-set file [open $::env(PLATFORM_DIR)/setRC.tcl]
-foreach line [split [read $file] \n] {
-    if {[string match "set_layer_rc *" $line]} {
-        eval $line
-    }
-}
-close $file
-set_layer_rc -layer M8 -resistance 0.01 -capacitance 0.1
-set_layer_rc -layer M9 -resistance 0.01 -capacitance 0.1
+source flow/drop.tcl
 
 # peak power in mW: memories at the specification's figures, logic at its power on the sustained run
 # (runs S2 and S3); sign-off's loads are PART_MW=104.1 BUFFER_MW=3.0
@@ -29,7 +17,7 @@ set supply 0.7
 set part_mw [expr {[info exists ::env(PART_MW)] ? $::env(PART_MW) : 16 * 2.5 + 16 * 0.6 + 9.5}]
 set buffer_mw [expr {[info exists ::env(BUFFER_MW)] ? $::env(BUFFER_MW) : 6.0}]
 set band_mw [expr {[info exists ::env(BAND_MW)] ? $::env(BAND_MW) : 38.4}]
-set limit [expr {[info exists ::env(LIMIT_PCT)] ? $::env(LIMIT_PCT) : 1.9}]
+set limit $::env(LIMIT_PCT)
 
 # the band's logic is not placed yet, so its share is spread over the taps below the partitions
 set band_top 1e12
@@ -79,25 +67,9 @@ foreach net {VDD VSS} {
     puts $sources "sources.$net = \[[join $entries {, }]\]"
     puts "ir: $net fed at [llength $feeds] points under [llength [lsearch -all -index 0 $bumps $net]] bumps"
     analyze_power_grid -net $net -voltage_file $report_dir/$net.voltage.csv -error_file $report_dir/$net.errors.txt
-
-    # worst drop over every instance pin
-    set file [open $report_dir/$net.voltage.csv]
-    gets $file
-    set worst -1.0
-    while {[gets $file line] >= 0} {
-        lassign [split $line ,] inst terminal layer x y voltage
-        set drop [expr {abs($voltage - $volts)}]
-        if {$drop > $worst} {
-            set worst $drop
-            set where "$inst at $x $y"
-        }
-    }
-    close $file
-    if {$worst < 0} {
-        error "ir: no instance pin in $report_dir/$net.voltage.csv"
-    }
-    lappend drops $net [expr {100.0 * $worst / $supply}]
-    puts [format "ir: %s worst drop %.2f mV, %.2f%% of %.2f V, at %s" $net [expr {$worst * 1e3}] [expr {100.0 * $worst / $supply}] $supply $where]
+    lassign [worst_drop $report_dir/$net.voltage.csv $volts $supply] percent millivolts where
+    lappend drops $net $percent
+    puts [format "ir: %s worst drop %.2f mV, %.2f%% of %.2f V, at %s" $net $millivolts $percent $supply $where]
 }
 close $sources
 
