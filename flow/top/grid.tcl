@@ -31,8 +31,9 @@ set m6_offset [expr {fmod($port_rows_centre - $core_y - (2 * 0.288 + 0.096) / 2.
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset $m6_offset
 
 # straps above M6
-# Each layer repeats at a pitch that divides the bump pitch, VDD a quarter pitch right of (or above)
-# a bump column (or row) and VSS three quarters, so every pad covers straps of both nets.
+# Each layer repeats at a pitch that divides the bump pitch, so every pad covers straps of both nets.
+# The offsets aim VDD a quarter pitch right of (or above) a bump column (or row) and VSS three quarters,
+# but pdngen moves the straps by up to a few microns from there.
 proc bump_offset {first_bump origin pitch width} {
     set centre [expr {$first_bump + $pitch / 4.0 - $origin - $width / 2.0}]
     return [expr {fmod(fmod($centre, $pitch) + $pitch, $pitch)}]
@@ -61,9 +62,9 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # partitions
-# A partition's supply pins are full-width M6 straps, which the drop analysis feeds at their middle and
-# their west end, so a V6 stack must land close to both. The M7 pairs over a partition repeat at a pitch
-# that divides its width, counted from its west edge. The top routes no signal on M7 over a partition.
+# A partition's supply pins are full-width M6 straps, which sign-off's drop analysis feeds at their middle
+# and west end only, so a V6 stack must land close to both. The M7 pairs over a partition therefore repeat
+# at about 2.5 um, a pitch that divides its width. The top routes no signal on M7 over a partition.
 set part_width [expr {[[[lindex $partitions 0] getBBox] dx] / double($dbu)}]
 set part_m7_pitch [expr {$part_width / round($part_width / 2.5)}]
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells l1c_part -halo [lrepeat 4 $halo]
