@@ -61,22 +61,46 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# partitions
-# A partition's supply pins are full-width M6 straps, which sign-off's drop analysis feeds at their middle
-# and west end only, so a V6 stack must land close to both. The M7 pairs over a partition therefore repeat
-# at about 2.5 um, a pitch that divides its width. The top routes no signal on M7 over a partition.
-set part_width [expr {[[[lindex $partitions 0] getBBox] dx] / double($dbu)}]
-set part_m7_pitch [expr {$part_width / round($part_width / 2.5)}]
+# partitions join the M7 straps from their own M6 pins
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells l1c_part -halo [lrepeat 4 $halo]
-add_pdn_stripe -grid partition -layer M7 -width $m7_width -spacing [expr {$part_m7_pitch / 2 - $m7_width}] \
-    -pitch $part_m7_pitch -offset [expr {$halo + $part_m7_pitch / 4.0 - $m7_width / 2.0}]
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.078 0.078}
-add_pdn_connect -grid partition -layers {M7 M8}
 
 # buffer macros have their supply pins on M4
 define_pdn_grid -name buffer -voltage_domains CORE -macro -cells fakeram7_64x256 -halo [lrepeat 4 $halo]
 add_pdn_connect -grid buffer -layers {M4 M5}
 
+pdngen
+
+# dense M7 over the partitions
+# Sign-off's drop analysis feeds a partition's M6 supply pins at their middle and west end only, so a V6
+# stack must land close to both. A second pass adds M7 straps over each partition at a fifth of the top's
+# M7 pitch, on the pattern of the top's own straps, which stay whole and so still reach the port rows
+# north of the partitions. pdngen drops the added straps that fall on the top's. The top routes no
+# signal on M7 over a partition.
+pdngen -reset
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name existing -existing
+set vdd_m7 {}
+foreach swire [[$block findNet VDD] getSWires] {
+    foreach wire [$swire getWires] {
+        if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M7" && [$wire getDY] > 0.9 * [$core dy]} {
+            lappend vdd_m7 [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}]
+        }
+    }
+}
+set part_m7_pitch [expr {$m7_pitch / 5.0}]
+foreach inst $partitions {
+    set grid dense_[lsearch $partitions $inst]
+    set offset [expr {fmod([lindex $vdd_m7 0] - [[$inst getBBox] xMin] / double($dbu), $part_m7_pitch)}]
+    # pdngen takes instance names as patterns, so their backslashes and brackets are escaped
+    set pattern [string map {\\ \\\\ [ \\[ ] \\]} [$inst getName]]
+    define_pdn_grid -name $grid -voltage_domains CORE -macro -instances [list $pattern] -halo [lrepeat 4 $halo] \
+        -starts_with POWER
+    add_pdn_stripe -grid $grid -layer M7 -width $m7_width -spacing [expr {$part_m7_pitch / 2 - $m7_width}] \
+        -pitch $part_m7_pitch -offset [expr {fmod($offset + $part_m7_pitch, $part_m7_pitch)}]
+    add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch {0.078 0.078}
+    add_pdn_connect -grid $grid -layers {M7 M8}
+}
 pdngen
 
 # the bumps are no terminals of the database and feed the drop analysis as sources instead
