@@ -371,3 +371,5 @@ Records:
      - the March test on both final netlists and its refusal of a stuck bit
    * - ``top_rtl_channel_addr.rst``
      - the refill channel addresses numbered from 0, for the top's rtl check
+   * - ``top_ir_grid.rst``
+     - the cause of the top's drop in S3, the top's M7 to M9 straps over the partitions, the bump counts and the own drop run
