@@ -153,9 +153,6 @@ source flow/scan_swap.tcl
 # drop-point regions
 # Each partition's key and control registers stand in the band right under it, and each pair's key words
 # under the channel between its two partitions, so that the wires from them into the partitions stay short.
-# So does the queue of the partition's store intake in the write-combining buffer, which its store link
-# writes directly; placed freely, a queue stood up to 600 um from its partition. The rest of the intake,
-# whose lines go to the buffer memory, stays free, since the queue is read a cycle after it is written.
 # The regions are made after the scan swap, which replaces the flops that they hold.
 set parts {}
 foreach index {0 1 2 3} {
@@ -188,8 +185,6 @@ foreach inst [$block getInsts] {
         dict lappend members pair[expr {$bit / 4}] $inst
     } elseif {[regexp {^key_data\[(\d+)\]} $name -> bit]} {
         dict lappend members pair[expr {$bit / $key_bits}] $inst
-    } elseif {[regexp {^u_wcb\.g_intake\[(\d+)\]\.u_intake\.queue} $name -> part]} {
-        dict lappend members part$part $inst
     }
 }
 foreach part $parts index {0 1 2 3} {
