@@ -212,4 +212,57 @@ dict for {name box} $drop_boxes {
     puts "floorplan: region drop_$name holds [llength [dict get $members $name]] registers"
 }
 
+# march test engine
+# The engine drives both buffer memories, one at each end of the band, so its registers are held at the
+# band's middle. Left free, it stood nearer the west memory, and its paths to the east one missed by 115 ps
+# (run T10).
+set middle [expr {([[$block getCoreArea] xMin] + [[$block getCoreArea] xMax]) / 2}]
+set reach [expr {round(40.0 * $dbu)}]
+set march {}
+foreach inst [$block getInsts] {
+    if {[string match u_bist.* [$inst getName]]} {
+        lappend march $inst
+    }
+}
+set region [odb::dbRegion_create $block march]
+odb::dbBox_create $region [expr {$middle - $reach}] [[$block getCoreArea] yMin] [expr {$middle + $reach}] \
+    [expr {$drop_top - $drop_depth}]
+$region setRegionType INCLUSIVE
+set group [odb::dbGroup_create $region march]
+foreach inst $march {
+    $group addInst $inst
+}
+puts "floorplan: region march holds [llength $march] registers"
+
+# memory input selects
+# Each buffer memory's inputs come straight from a select between its own logic and the march test
+# engine, which serves both memories from the band's middle. Those select cells are held beside the
+# memory's pin edge, so the engine reaches each memory over a few wide nets rather than over a wire for
+# each of the 256 data bits, which had left its paths to the east memory 156 ps short (run T2).
+set reach [expr {round(40.0 * $dbu)}]
+foreach memory $buffers facing {east west} {
+    set box [$memory getBBox]
+    set margin [expr {round($halo * $dbu)}]
+    if {$facing eq "east"} {
+        set select_box [list [expr {[$box xMax] + $margin}] [$box yMin] [expr {[$box xMax] + $reach}] [$box yMax]]
+    } else {
+        set select_box [list [expr {[$box xMin] - $reach}] [$box yMin] [expr {[$box xMin] - $margin}] [$box yMax]]
+    }
+    set inputs [get_pins -of_objects [get_cells [$memory getName]] -filter "direction == input"]
+    set selects {}
+    foreach cell [get_fanin -to $inputs -levels 1 -only_cells] {
+        set inst [$block findInst [get_full_name $cell]]
+        if {$inst eq "NULL" || $inst eq $memory || [[$inst getMaster] isSequential]} continue
+        lappend selects $inst
+    }
+    set region [odb::dbRegion_create $block select_$facing]
+    odb::dbBox_create $region {*}$select_box
+    $region setRegionType INCLUSIVE
+    set group [odb::dbGroup_create $region select_$facing]
+    foreach inst $selects {
+        $group addInst $inst
+    }
+    puts "floorplan: region select_$facing holds [llength $selects] cells beside [$memory getName]"
+}
+
 write_db $out/2_1_floorplan.odb
