@@ -57,9 +57,10 @@ foreach inst [$block getInsts] {
 # The partitions' clock pins then hang from a balanced spine of their own, laid out here just below the
 # partitions: a root midway between the two middle partition pins, fed from the port, a node midway
 # between each pair of pins, reached over a repeater, and a tap under each pin. The band's tree waits
-# behind a chain of buffers at its root until its registers arrive, on average at the slow corner, within
-# one stage ahead of the partitions' core port registers, whose mean arrival behind the pin comes from
-# the partition's views.
+# behind a chain of buffers at its root until its registers arrive, on average at the slow corner, with
+# the partitions' core port registers, whose mean arrival behind the pin comes from the partition's views.
+# A band one stage ahead (run T9) gave the inputs more hold to pad at the fast corner, and a core input
+# then missed setup by 58 ps behind five hold buffers.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set core_box [$block getCoreArea]
@@ -150,9 +151,7 @@ for {set stage 0} {$stage < 40} {incr stage} {
     set band [mean_arrival $band_pins]
     set part [expr {[mean_arrival $part_clock_pins] + $part_latency}]
     puts [format "cts: alignment stage %d band %.1f partitions %.1f ps" $stage $band $part]
-    # the band stops up to one stage ahead of the partitions, since the core outputs had 30 ps more
-    # in hand than the inputs when the two met
-    if {$part - $band < 24.0} break
+    if {$part - $band < 12.0} break
     set delay [clock_buffer clock_band_delay_$stage BUFx4f_ASAP7_75t_R [expr {$head_x - ($stage + 1) * 2 * $dbu}] $head_y]
     foreach root $band_roots {
         [$root findITerm A] disconnect
