@@ -55,9 +55,10 @@ global_route -start_incremental
 # a margin, moved hundreds of nets for no gain on the core inputs, and their new wires left over a thousand
 # router violations at the band's centre. The core inputs miss setup and hold in some runs, since their window
 # is narrower than the clock variation between the top's registers and the partitions, and hold is then
-# closed at setup's expense.
+# closed at setup's expense. A margin of 5 ps keeps the repair from stopping a hair short of zero, as it
+# did at -0.04 ps in run T10.
 if {$hold_worst < 0} {
-    repair_timing -hold -allow_setup_violations
+    repair_timing -hold -allow_setup_violations -hold_margin 5
 }
 detailed_placement
 check_placement
