@@ -104,7 +104,8 @@ foreach net {VDD VSS} {
 }
 foreach net {VDD VSS} {
     set volts [expr {$net eq "VDD" ? $supply : 0.0}]
-    analyze_power_grid -net $net -voltage_file $report_dir/$net.voltage.csv -error_file $report_dir/$net.errors.txt
+    analyze_power_grid -net $net -voltage_file $report_dir/$net.voltage.csv -error_file $report_dir/$net.errors.txt \
+        -enable_em -em_outfile $report_dir/$net.current.csv
     lassign [worst_drop $report_dir/$net.voltage.csv $volts $supply] percent millivolts where
     set verdict [expr {$percent <= $limit ? "PASS" : "FAIL"}]
     if {$verdict eq "FAIL"} {
