@@ -52,7 +52,7 @@ def source_currents(nodes, edges, arguments, net):
         for group in groups:
             xs = [feed[1] for feed in group]
             ys = [feed[2] for feed in group]
-            names.append(f"bump over ({(min(xs) + max(xs)) / 2:.1f}, {(min(ys) + max(ys)) / 2:.1f}),"
+            names.append(f"bump near ({(min(xs) + max(xs)) / 2:.1f}, {(min(ys) + max(ys)) / 2:.1f}),"
                          f" {len(group)} feeds")
         kind = f"{len(groups)} bumps, {len(feeds)} feed points"
     else:
@@ -73,7 +73,7 @@ def source_currents(nodes, edges, arguments, net):
     for first, second, current in edges:
         if (first in owner) != (second in owner):
             amps[owner.get(first, owner.get(second))] += current
-    return kind, list(zip(names, amps)), set(owner)
+    return kind, list(zip(names, amps, nodes_of)), set(owner)
 
 
 def trace(nodes, edges, start, sources, steps):
@@ -85,14 +85,19 @@ def trace(nodes, edges, start, sources, steps):
     path = []
     seen = {start}
     node = start
-    while node not in sources and len(path) < steps:
-        onward = [(current, other) for current, other in neighbours.get(node, []) if other not in seen]
-        if not onward:
+    for _ in range(steps):
+        if node in sources:
             break
-        current, other = max(onward)
-        path.append((node, other, current))
-        seen.add(other)
-        node = other
+        onward = [(current, other) for current, other in neighbours.get(node, []) if other not in seen]
+        if onward:
+            current, other = max(onward)
+            path.append((node, other, current))
+            seen.add(other)
+            node = other
+        elif path:
+            node = path.pop()[0]
+        else:
+            break
     return path, node in sources
 
 
@@ -120,10 +125,14 @@ def report(arguments):
 
     nodes, edges = read_currents(arguments.current)
     kind, currents, sources = source_currents(nodes, edges, arguments, net)
-    name, amps = max(currents, key=lambda item: item[1])
+    name, amps, _ = max(currents, key=lambda item: item[1])
     total = sum(item[1] for item in currents)
     print(f"{tag} sources: {kind}, {1e3 * total:.1f} mA in all ({1e3 * total * SUPPLY:.1f} mW at {SUPPLY} V);"
           f" highest {1e3 * amps:.2f} mA at the {name}")
+    span, (name, amps, _) = min(
+        (min(math.dist(nodes[number][1:], (wx, wy)) for number in members), (name, amps, members))
+        for name, amps, members in currents)
+    print(f"{tag} nearest source to the worst node: the {name}, {span:.1f} um away, {1e3 * amps:.2f} mA")
 
     # currents by layer and via level near the worst node
     near = {}
@@ -138,9 +147,11 @@ def report(arguments):
         f"{name} {1e3 * peak:.3f} mA ({count})" for name, (count, peak) in sorted(near.items(), key=order)))
 
     # path toward the sources along the largest currents
+    # start on the lowest layer within 1 um of the worst node, or else at the nearest grid node
+    def distance(number):
+        return math.dist(nodes[number][1:], (wx, wy))
     start = min(range(len(nodes)), key=lambda number: (
-        math.dist(nodes[number][1:], (wx, wy)) > 1.0, int(nodes[number][0][1:]),
-        math.dist(nodes[number][1:], (wx, wy))))
+        distance(number) > 1.0, int(nodes[number][0][1:]) if distance(number) <= 1.0 else 0, distance(number)))
     path, reached = trace(nodes, edges, start, sources, arguments.steps)
     legs = {}
     for first, second, current in path:
