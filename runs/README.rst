@@ -373,3 +373,5 @@ Records:
      - the refill channel addresses numbered from 0, for the top's rtl check
    * - ``top_ir_grid.rst``
      - the cause of the top's drop in S3, the top's M7 to M9 straps over the partitions, the bump counts and the own drop run
+   * - ``ir_peak_power.rst``
+     - the drop maps, worst nodes, paths and bump currents of both levels at sign-off's and the specification's power (IRP, IR2, D1)

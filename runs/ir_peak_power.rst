@@ -1,0 +1,224 @@
+Static drop at peak power
+=========================
+
+A partition's cells are fed from the top's bumps at 50 um pitch, through the top's straps on M9, M8
+and M7, onto the partition's 25 VDD and 25 VSS pins on M6, and from there down the partition's own
+grid to the M1 rails. The specification's limit on the static drop is 0.5% of the 0.7 V supply in
+a partition (3.5 mV) and 1.9% at the top (13.3 mV). Every figure below is an estimate, because the
+memories' Liberty and power figures are typical only.
+
+Runs
+----
+
+The layouts are those of ``top_ir_grid.rst``: the partition of F5 and the top rebuilt with the new
+grid on the outline of S3. S3 itself is given for comparison with the old grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - analysis
+     - power
+     - memories at
+   * - IRP
+     - part
+     - sign-off's ``ir`` check alone, on a copy of F5
+     - 104.1 mW, sign-off's sustained workload
+     - the kit's Liberty power
+   * - IR2
+     - top
+     - sign-off's ``ir`` check alone, on the rebuilt top
+     - 460.2 mW, sign-off's sustained workload
+     - the kit's Liberty power
+   * - D1
+     - part, top
+     - the own drop run of commit 97ce929 (``signoff/scripts/ir_drop.tcl``) on the same two layouts
+     - 59.1 mW a partition, 286.1 mW at the top
+     - the specification's peak power (2.5, 0.6 and 6.0 mW a memory)
+   * - S3
+     - top
+     - sign-off of F9, with the old grid and 38 bumps a net
+     - 460.6 mW, sign-off's sustained workload
+     - the kit's Liberty power
+
+In D1 every other cell takes its power from the instance tables of IRP and IR2, and each partition
+at the top the sum of its logic and its memories (59.1 mW, of which 49.6 mW are memories). D1 repeats
+the own runs of ``top_ir_grid.rst`` with the resistor currents now written beside the voltages, and
+gives the same drops to the last digit.
+
+Results
+-------
+
+The worst drop, its place and the highest source current of each net, all estimates. A source is
+a bump at the top and an M6 pin strap in a partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and net
+     - run
+     - worst drop
+     - worst node
+     - highest source current
+   * - part VDD
+     - IRP
+     - 0.342%, 2.39 mV
+     - tag memory ``u_icache.g_pair[0].u_pair/g_way[0].u_way.u_tag.u_ram`` (11.58, 112.66)
+     - 35.01 mA, pin at y = 114.567
+   * - part VSS
+     - IRP
+     - 0.342%, 2.40 mV
+     - the same memory (11.58, 112.27)
+     - 34.93 mA, pin at y = 114.183
+   * - part VDD
+     - D1
+     - 0.318%, 2.22 mV
+     - ``clkbuf_leaf_1_clk_core`` (34.34, 61.02)
+     - 8.09 mA, pin at y = 114.567
+   * - part VSS
+     - D1
+     - 0.340%, 2.38 mV
+     - ``clkbuf_4_4_0_clk_core`` (108.86, 11.61)
+     - 8.01 mA, pin at y = 114.183
+   * - top VDD
+     - IR2
+     - 1.348%, 9.44 mV
+     - pin of ``g_part[3].u_part`` (738.72, 145.14)
+     - 71.54 mA, bump near (354.4, 153.4)
+   * - top VSS
+     - IR2
+     - 1.360%, 9.52 mV
+     - pin of ``g_part[0].u_part`` (19.16, 144.74)
+     - 63.28 mA, bump near (599.4, 150.9)
+   * - top VDD
+     - D1
+     - 0.781%, 5.47 mV
+     - pin of ``g_part[3].u_part`` (738.72, 145.14)
+     - 40.59 mA, bump near (354.4, 153.4)
+   * - top VSS
+     - D1
+     - 0.792%, 5.54 mV
+     - pin of ``g_part[0].u_part`` (19.16, 144.74)
+     - 35.88 mA, bump near (599.4, 150.9)
+   * - top VDD
+     - S3
+     - 2.927%, 20.49 mV
+     - pin of ``g_part[0].u_part`` (19.44, 145.14)
+     - 44.28 mA, bump near (129.5, 128.5)
+   * - top VSS
+     - S3
+     - 3.335%, 23.35 mV
+     - pin of ``g_part[2].u_part`` (498.68, 144.74)
+     - 48.74 mA, bump near (127.0, 176.0)
+
+Every level passes its limit in IRP, IR2 and D1. The source currents of each run add up to its power
+at 0.7 V (148.7 mA in IRP, 657.4 mA in IR2, 84.4 and 408.8 mA in D1). The top's table holds a single
+terminal for each partition, at one of its pins. The top's worst node is such a terminal, so its
+drop lies in M6 to M9 and the bump feeds. A cell in a partition sees that drop and the partition's own. The sum of
+the worst of both is 11.83 mV (1.69%) on VDD and 11.92 mV (1.70%) on VSS at sign-off's power (IR2
+and IRP), and 7.69 mV (1.10%) and 7.92 mV (1.13%) at the specification's (D1). No check judges that
+sum, since the specification sets its limits per level.
+
+The highest bump currents come from the solver, which ties each partition pin's load to the pin's
+centre. A partition's current therefore enters at the middle of its M6 pins (x = 358.9 um in
+``g_part[1]``, 598.7 um in ``g_part[2]``), and the bump straight above that middle takes about half
+of it: 71.5 of the 148.7 mA of ``g_part[1]`` in IR2. Against S3 the new grid has 50 bumps a net
+instead of 38 and half as many feeds each. This bump carries more than any bump of S3 (48.74 mA),
+although the worst drop has fallen from 3.34% to 1.36%.
+
+From IR2 at the top::
+
+    l1c_top VDD worst 1.348% 9.44 mV at g_part[3].u_part x 738.715 y 145.139 layer M1, a pin of g_part[3].u_part
+    l1c_top VDD sources: 50 bumps, 304 feed points, 657.4 mA in all (460.2 mW at 0.7 V); highest 71.54 mA at the bump near (354.4, 153.4), 8 feeds
+    l1c_top VSS worst 1.360% 9.52 mV at g_part[0].u_part x 19.155 y 144.736 layer M1, a pin of g_part[0].u_part
+    l1c_top VSS sources: 50 bumps, 332 feed points, 657.4 mA in all (460.2 mW at 0.7 V); highest 63.28 mA at the bump near (599.4, 150.9), 8 feeds
+
+From D1 at the top::
+
+    l1c_top VDD worst 0.781% 5.47 mV at g_part[3].u_part x 738.715 y 145.139 layer M1, a pin of g_part[3].u_part
+    l1c_top VDD sources: 50 bumps, 304 feed points, 408.8 mA in all (286.1 mW at 0.7 V); highest 40.59 mA at the bump near (354.4, 153.4), 8 feeds
+    l1c_top VSS worst 0.792% 5.54 mV at g_part[0].u_part x 19.155 y 144.736 layer M1, a pin of g_part[0].u_part
+    l1c_top VSS sources: 50 bumps, 332 feed points, 408.8 mA in all (286.1 mW at 0.7 V); highest 35.88 mA at the bump near (599.4, 150.9), 8 feeds
+
+From IRP and then D1 in the partition::
+
+    l1c_part VSS worst 0.342% 2.40 mV at u_icache.g_pair[0].u_pair/g_way[0].u_way.u_tag.u_ram x 11.581 y 112.272 layer M1, in u_icache.g_pair[0].u_pair/g_way[0].u_way.u_tag.u_ram
+    l1c_part VSS sources: 25 M6 pins, 148.7 mA in all (104.1 mW at 0.7 V); highest 34.93 mA at the M6 pin at y = 114.183
+    l1c_part VSS worst 0.340% 2.38 mV at clkbuf_4_4_0_clk_core x 108.864 y 11.610 layer M1, standard cells
+    l1c_part VSS sources: 25 M6 pins, 84.4 mA in all (59.1 mW at 0.7 V); highest 8.01 mA at the M6 pin at y = 114.183
+
+At the kit's Liberty power the memories draw most of the partition's current, so the worst node is
+a tag memory's pin and the strap above the memory row carries 35 mA. At the specification's power the
+worst nodes are clock buffers, 0.5 um and 0.3 um from the nearest pin.
+
+Along the worst path
+--------------------
+
+The voltage table holds instance terminals only, and the current table holds each resistor's
+current but neither its resistance nor its nodes' voltages. The drop can therefore not be split by
+layer from either table. What they do give is the current on each layer and via level, near the worst
+node and along a walk from it that follows the largest current until it meets a source (V6 is the
+via level from M6 to M7). From IR2 on VDD::
+
+    l1c_top VDD nearest source to the worst node: the bump near (754.4, 153.4), 8 feeds, 8.7 um away, 21.17 mA
+    l1c_top VDD within 5 um, peak current by layer: M6 0.276 mA (4), V6 0.176 mA (5), M7 0.138 mA (29), V7 0.161 mA (86), M8 1.443 mA (65), V8 0.323 mA (99), M9 1.224 mA (55)
+    l1c_top VDD path from M6 (739.100, 144.735) to M9 (748.346, 145.293), 34 resistors, at a source
+    l1c_top VDD path by layer: M6 4 x 8.0 um peak 0.235 mA, V6 1 x 0.0 um peak 0.122 mA, M7 1 x 0.5 um peak 0.109 mA, V7 1 x 0.2 um peak 0.052 mA, M8 26 x 19.1 um peak 1.662 mA, V8 1 x 0.1 um peak 0.081 mA
+
+The current from ``g_part[3]``'s pin rises through one V6 and V7 stack within a micron, and then runs
+19 um along M8 to the feed under the bump at x = 754 um. On VSS the worst node of ``g_part[0]`` lies
+13 um from a bump at the west edge whose pad overhangs the die, so it has 4 feeds instead of 8. The
+walk follows the largest current east instead, 60 um along M8 to the bump near x = 94 um. In the
+partition (IRP) the current of the tag memory climbs from its M4 pins through V4 and V5 (2.93 mA in
+one V5 stack) to the pin 1.9 um away. At the specification's power (D1) the clock buffers' current
+runs along the M1 or M2 rail and up a single stack of V1 to V5 to the pin above, 0.06 to 0.08 mA in
+the V5 cut.
+
+Pictures
+--------
+
+The maps in ``runs/images/`` are drawn by ``flow/drop_picture.py`` (``make drop-pictures``) from the
+voltage tables of IR2 for the top and IRP for the partition, one for each level and net. Each node is
+coloured by its drop below the nominal of its net. The scale ends at the level's limit, a node over it
+is red, the legend marks the maximum, and rings mark the worst node. Macro outlines come from the final
+DEF. At the top the partitions are blank apart from their single terminal, and the buffer memories
+likewise.
+
+.. image:: images/l1c_top_VSS_drop.png
+   :width: 100%
+
+.. image:: images/l1c_part_VSS_drop.png
+   :width: 60%
+
+The VDD maps are ``images/l1c_top_VDD_drop.png`` and ``images/l1c_part_VDD_drop.png``.
+
+Regenerating
+------------
+
+After sign-off's ``ir`` check at both levels, ``make drop-pictures`` redraws the four maps and
+``make drop-report`` writes the lines above to ``build/drop-report/signoff/<level>_<net>.txt``.
+After ``make signoff-drop``, ``make drop-report-own`` does the same for the own run in
+``build/drop-report/own/``. Every line quoted here is a line of those files. Both scripts stop on a
+missing or empty table, a wrong header or an unread line, and ``make drop-pictures-refuses`` requires
+that of four bad voltage tables and a garbled current table.
+
+For this record the ``ir`` folders of IR2 and IRP were linked into the build folder as
+``build/signoff/l1c_top/ir`` and ``build/signoff/l1c_part/ir``, the layout variables pointed at the
+rebuilt top (``DROP_TOP_DEF``, ``DROP_PART_DEF``, ``DROP_PART_LEF``), and D1 was written to the folder
+given as ``DROP_DIR``. The S3 lines come from ``flow/drop_report.py`` run by hand on S3's tables with
+the feed points of ``signoff/l1c_top.power.toml`` as of commit b775902.
+
+Left unchecked
+--------------
+
+- The drop per layer is not known for the new grid. The split in ``top_ir_grid.rst`` came from
+  reruns with one layer's resistance near zero, made on S3's grid only.
+- The walk along the largest current is a heuristic. It need not end at the nearest source, as on
+  VSS at the top.
+- The bump currents depend on the solver's loading of a partition at its pins' centres. No bump's
+  current was checked against a limit, and neither were the current densities of the straps and vias.
+- D1's logic power is that of sign-off's sustained workload, not a peak. The specification's peak
+  estimate of 410 mW in all was not used as a load. IR2, at 460.2 mW, lies above it.
+- The layouts carry the open items of ``top_ir_grid.rst``, among them the 157 router violations of the
+  rebuilt top.
