@@ -337,6 +337,116 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 
      - 
      - rtl 7 of 7 passed, 13 registers on random runs; design 14 of 14 and bench 16 of 16 passed
+   * - D0
+     - top
+     - sign-off's drc check alone on F11's GDS, scratch copy
+     - drc deck
+     - 
+     - 
+     - 
+     - 
+     - 110 markers
+     - M4.W.3 (M4 vertical width an even multiple of its minimum) at three places over tag memories inside partitions 1 and 3; 404 of 2,016 windows
+   * - N1
+     - part
+     - 26aed23's outline alone (254.5 x 118.26 um), core ports at 380 ps, scratch
+     - GDS
+     - +20.9
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 63.1%; see ``partition_outline.rst``
+   * - N2 to N4
+     - part
+     - core ports at 450 ps, south pins clear of 42 um, row gap and density changes, scratch
+     - global route
+     - 
+     - 
+     - 
+     - 1 to 2 edges over by one track
+     - not routed
+     - see ``partition_outline.rst``
+   * - N5
+     - part
+     - south pins clear of 36 um and two tracks apart, scratch
+     - GDS
+     - -1.2
+     - -1
+     - +12.6
+     - 0
+     - 0
+     - one request-queue gate enable
+   * - N6
+     - part
+     - 26aed23
+     - GDS
+     - +25.0
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 253.368 x 118.8 um, 63.1%; drc alone on two other draws of windows passed (seeds 1 and 2, 126 of 312 windows)
+   * - T1
+     - top
+     - binary trunk with band taps, scratch on the scripts of 26aed23
+     - GDS
+     - -193.2
+     - -60,761
+     - +1.4
+     - 0
+     - 0
+     - 1,059.264 x 179.28 um, 54 um band; see ``top_outline_clock.rst``
+   * - T2
+     - top
+     - scratch, band tree from the tree builder, partition spine and drop regions as later committed in 97d4993 and 0af79b9, old grid
+     - GDS
+     - -166.4
+     - -49,012
+     - +0.6
+     - 0
+     - 0
+     - core inputs -3.1, outputs +29.2
+   * - T3 to T7
+     - top
+     - intake and refill registers held in regions, scratch
+     - placement to global route
+     - -130.5 to -2,480.8
+     - 
+     - 
+     - up to 157% gcells
+     - not routed
+     - stopped; see ``top_outline_clock.rst``
+   * - T9
+     - top
+     - bb9c2f5 with the new grid, band one stage ahead
+     - GDS
+     - -207.6
+     - -60,666
+     - +2.6
+     - 0
+     - 0
+     - a core input -58.4 behind five hold buffers
+   * - T10
+     - top
+     - scratch, bb9c2f5 with the memory input selects beside their memories and the band aligned
+     - GDS
+     - -115.4
+     - -14,385
+     - -0.04
+     - 0
+     - 0
+     - hold missed by a hair at FF
+   * - T11
+     - top
+     - 4ce1ce5
+     - GDS
+     - -119.8
+     - -9,238
+     - +5.2
+     - 0
+     - 0
+     - core inputs -8.0, outputs -50.5; 1,059.264 x 179.28 um (5.91:1, 189,904 um2)
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option, not by hand. It holds the partition's figures of runs S2 and S2F; the top has none yet, because S3 was stopped before its end.
 
@@ -375,3 +485,7 @@ Records:
      - the cause of the top's drop in S3, the top's M7 to M9 straps over the partitions, the bump counts and the own drop run
    * - ``ir_peak_power.rst``
      - the drop maps, worst nodes, paths and bump currents of both levels at sign-off's and the specification's power (IRP, IR2, D1)
+   * - ``partition_outline.rst``
+     - the partition's 253.4 x 118.8 um outline at 63%, its 450 ps core-port budget and the request-queue gates
+   * - ``top_outline_clock.rst``
+     - the 6:1 die, the memories at the band's ends, the top's clock distribution and the band placement
