@@ -852,6 +852,22 @@ module l1c_tb;
     rst_fabric_n = 1'b1;
   endtask
 
+  // Each run mixes its own name into the first seed. With one seed for all runs every
+  // run would load the same keys, and half of the key bits would never be seen at 0.
+  function automatic bit [127:0] run_salt(string name);
+    bit [31:0] hash;
+    bit [127:0] salt;
+    hash = 32'h811C_9DC5;
+    for (int word = 0; word < 4; word++) begin
+      foreach (name[index]) begin
+        hash = (hash ^ 32'(name[index])) * 32'h0100_0193;
+      end
+      hash = (hash ^ 32'(word)) * 32'h0100_0193;
+      salt[32*word +: 32] = hash;
+    end
+    return salt;
+  endfunction
+
   task automatic start_up(bit [7:0] lock_mask = 8'h00);
     bit [127:0] value;
     rst_core_n = 1'b0;
@@ -863,7 +879,7 @@ module l1c_tb;
     reset_done = 1'b1;
     send_packet(MSG_INTERVAL, '{32'd0});
     send_packet(MSG_LOCK_ENABLE, '{{24'd0, lock_mask}});
-    value = {$urandom(), $urandom(), $urandom(), $urandom()};
+    value = {$urandom(), $urandom(), $urandom(), $urandom()} ^ run_salt(test_name);
     send_seed(value);
     wait_link_idle();
     wait_seed_taken();
