@@ -1684,9 +1684,18 @@ module l1c_tb;
       begin
         wait_cycles(3);
         flush_queues();
-        send_seed(128'hFEDC_BA98_7654_3210_1111_2222_3333_4444);
+        send_packet(MSG_INVALIDATE, '{32'h0000_00FF});
       end
     join
+
+    // an invalidate before the seed sweeps, and every port stays closed until its rekey
+    wait_link_idle();
+    for (int core = 0; core < PARTS; core++) begin
+      load(core, data_address(core, 100, 2));
+      fetch(core, code_address(core, 100, 3));
+    end
+    wait_cycles(200);
+    send_seed(128'hFEDC_BA98_7654_3210_1111_2222_3333_4444);
     wait_link_idle();
     wait_seed_taken();
     wait_idle();
