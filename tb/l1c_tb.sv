@@ -1784,6 +1784,32 @@ module l1c_tb;
     wait_error_flags(8'h20);
     send_clear_errors(8'h20);
 
+    // a device store of every core answered only after a reset
+    for (int core = 0; core < PARTS; core++) begin
+      device_store = device_address(core, 32);
+      hold_write[line_key(device_store)] = 1'b1;
+      store(core, device_store, pattern(core, 32), 8'hFF);
+    end
+    wait_cycles(300);
+    for (int core = 0; core < PARTS; core++) begin
+      device_store = device_address(core, 32);
+      if (!writes_seen.exists(line_key(device_store))) begin
+        report_error($sformatf("the held uncacheable store of core %0d did not reach the memory before the fabric reset", core));
+      end
+      model.memory.forget(device_store[31:3], 8'hFF);
+    end
+    err_allowed[7:4] = 4'hF;
+    fork
+      reset_fabric(8);
+      begin
+        repeat (3) @(negedge clk_fabric);
+        hold_write.delete();
+      end
+    join
+    wait_idle();
+    wait_error_flags(8'hF0);
+    send_clear_errors(8'hF0);
+
     // second reset in mixed traffic
     repeat_reads_allowed = 1'b1;
     device_reads_uncertain = 1'b1;
