@@ -1,0 +1,127 @@
+Testbench
+=========
+
+The testbench ``l1c_tb`` drives ``l1c_top`` at its ports alone, from the port-level specification "Interface and behaviour". The same bench judges the partition, whose instance ``g_part[0].u_part`` the sign-off command takes as the design under test. The bench is written from the specification, and it never looks inside the design.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``tb/l1c_tb.sv``
+     - clocks and resets, eight core ports with request queues, the message link, the checks on every response and output, and the runs
+   * - ``tb/l1c_tb_axi_memory.sv``
+     - the AXI slave: memory written when the write response is sent, random delays, reordering across IDs, held transfers, error responses, and the protocol checks
+   * - ``tb/l1c_tb_pkg.sv``
+     - bench memory, expected line reads and uncacheable transfers, the store log for uncacheable order
+   * - ``model/l1c_ref_pkg.sv``
+     - the reference model: keyed index, LFSR key generator, tags, locks, ages and victim choice of every cache, and the memory as the cores see it
+
+Every accepted request is given its expected data, status and latency by the model when it is accepted. Responses are checked in request order, and a hit that no older request of its port delays must be answered in exactly 4 cycles. A line read on AXI must be one the model predicts, and a predicted miss must be read. Each run ends by draining the write-combining buffer and comparing memory with the model.
+
+Runs
+----
+
+A run is chosen with ``+test=NAME`` and ``+seed=N`` (1 unless given). The first seed packet of each run has a hash of the run's name mixed in, so each run loads its own keys and a key bit is seen at both values over the runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - covers
+   * - ``workload``
+     - all eight ports busy on hits, one store in four; the hit and write-beat rates
+   * - ``store_rates``
+     - sequential, partial and merging store-hit rates, a full store buffer, uncacheable loads behind buffered stores, more uncacheable stores than credits
+   * - ``miss_order``
+     - hits behind misses on every port, and five victim-age patterns in every cache
+   * - ``store_stream``
+     - store-hit streams with loads, two interleaved store-miss streams and their intake rate
+   * - ``memory_order``
+     - store then load, fetch miss after a store, misses behind a busy buffer and another core's line register, the 256-cycle line-register timeout, uncacheable order
+   * - ``locks``
+     - lock and unlock outcomes, refused locks, the move out of way 7, locks in the instruction cache, an invalidate that clears locks
+   * - ``core_reset``
+     - two core resets in traffic with packets sent during them, an invalidate before the first seed with requests waiting at every port, accesses and evictions under the new keys
+   * - ``fabric_reset``
+     - transfers held across fabric resets, the lost-store flag of every core, a reset in mixed traffic
+   * - ``bus_errors``
+     - errored refills and uncacheable reads, write errors and their ``err_flags`` bits
+   * - ``message_link``
+     - late and short seeds, a periodic rekey in traffic, unknown and malformed packets, lock enables by bit, an invalidate with a refill in flight
+   * - ``uncached``
+     - the March test and its reset, every uncacheable read size, uncacheable stores and loads
+   * - ``random``
+     - random requests of every kind on every port, random AXI delays, ready and reordering, an invalidate
+
+Figures
+-------
+
+The bench prints these figures with ``FIGURE``. The throughput figures are taken in a window of the run named, after the caches are warm.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run
+     - meaning
+   * - ``hit_latency_cycles``
+     - every run
+     - the longest latency of a response that must come at hit latency
+   * - ``hit_accesses_per_kcycle``
+     - ``workload``
+     - requests accepted on the eight ports per 1,000 core cycles
+   * - ``workload_write_beats_per_kcycle``
+     - ``workload``
+     - AXI write beats per 1,000 fabric cycles
+   * - ``store_hits_sequential_per_kcycle``, ``store_hits_partial_per_kcycle``, ``store_hits_merging_per_kcycle``
+     - ``store_rates``
+     - store hits accepted per 1,000 cycles on one port
+   * - ``wcb_store_intake_per_kcycle``
+     - ``store_stream``
+     - store misses accepted per 1,000 cycles on one port
+
+Mutants that no test kills
+--------------------------
+
+The sign-off command's mutation check leaves some mutants alive. Those below were read against the RTL, and either no input sequence at the top tells them apart from the design, or what they change is left free by the specification. Each is named by the file, line and change that the check reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - level
+     - reason
+   * - ``l1c_sweep.sv:97``, ``state == RESET_CLEAR`` stuck at 0 in ``clear``: no tag clear after a core reset
+     - partition
+     - Equivalent at the top. The ports stay closed until a rekey sweep has ended, and the key renewal unit asks for every rekey sweep with both caches selected. That sweep writes every set of every tag macro and clears every age, and no request reads a tag before it.
+   * - ``l1c_cache.sv:764`` and ``:765``, the data cache's store buffer allowed to drain in every miss state
+     - both
+     - Equivalent. A line refill and a move wait for an empty buffer before they start, and no store enters the buffer while a miss or move is open. An uncacheable load does not wait for the buffer, but ready admits a load only while at most three entries are held, its own index cycle drains one because it reads no data, and ``MISS_WAIT`` and ``MISS_REQUEST`` drain one each because the squash leaves the pipeline empty. A store that could hold the index-cycle drain back still owes a credit, which keeps ``MISS_WAIT`` open, and draining, until the credit returns several cycles later. The buffer is therefore empty whenever a refill or move drives the data macros.
+   * - ``l1c_cache.sv:669``, the age of a moved line not cleared
+     - partition
+     - Equivalent. The moved line is written locked, and the victim choice never takes a locked slot. The lock bit clears only through an unlock that hits the line, whose hit sets the age to 0 in the select stage, or through a sweep, which clears the age as well.
+   * - ``l1c_store_intake.sv:250``, the idle count of a line register not cleared by its flush
+     - top
+     - Equivalent. A flushed register is invalid, its count is read only while it is valid, and the write that makes it valid again clears the count.
+   * - ``l1c_tag_ram.sv:23``, the March test's write enable stuck at 1 for one tag macro
+     - top
+     - Equivalent with the macro model, which reads before it writes. A read step of an element then also writes the value that the element's write step writes to the same address a cycle later, and the read still returns the old contents. A macro that returned the written data on a write cycle would show it.
+   * - ``l1c_sync.sv:10``, the first stage of the message link's invalidate-done synchronizer inverted
+     - top
+     - Equivalent. The receiver only compares the synchronized toggle with its last copy, which it reloads while the core domain is down and in the first cycle after a fabric reset, when no packet can end. An inverted toggle changes on the same edges.
+   * - ``l1c_round_robin.sv:16``, bit 2 of the refill request picker's pointer stuck at 0
+     - top
+     - Not equivalent. When several miss channels wait, a different one is sent to AXI first. The specification leaves that order free, and each channel has one request at most, so no channel waits for ever.
+   * - ``l1c_cache.sv:810``, a pending store in the access stage left out of ``drain_free`` (control)
+     - top
+     - Not equivalent. Ready can rise a cycle early behind a store that merges into the oldest entry, and the next cycle's ready then falls. The bench does not model the store buffer's occupancy cycle by cycle, so the rule for ready in "Store buffer" is not checked directly.
+   * - ``l1c_bist_march.sv:125`` and ``:97``, the March test's flush shortened (control)
+     - top
+     - With fault-free macros the last read of the test matches, so a test that skips that read or ends before its compare gives the same result. Only a faulty macro at the last address would show it, and the bench's macros are fault-free.
+   * - ``l1c_refill.sv:508``, a partition's refill drop registers loaded in every cycle (control)
+     - top
+     - Equivalent. The partition reads those registers only in a cycle marked by ``rf_valid``, whose register keeps its own condition.
