@@ -10,5 +10,5 @@ function-part:
 	signoff run signoff/l1c_part.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/l1c_part.function
 
 function-top:
-	signoff run signoff/l1c_top.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/l1c_top.function
+	signoff run signoff/l1c_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/l1c_top.function
 CI_TARGETS += function-part function-top
