@@ -1189,12 +1189,13 @@ module l1c_tb;
   endtask
 
   // every cache of every partition: fill until a candidate set is full, then evict from it
-  // under five age patterns (ages before the miss, by way; the miss adds one to each):
+  // under eight age patterns (ages before the miss, by way; the miss adds one to each):
   //   way 7 at 1, the rest 0: only way 7 reaches 2, so it is the victim
   //   way 1 at 1: way 1 is the victim
   //   ways 0 and 3 at 1: a tie at 2, lowest way 0
   //   way 3 at 1, after an uncacheable read and a store miss of the line: way 3
   //   way 3 at 1 and way 5 at 2, after the same: 2 and 3 after the miss, way 5
+  //   way 2, 4 or 6 at 2 and way 0, 1 or 3 at 1: 3 and 2 after the miss, way 2, 4 or 6
   task automatic victim_checks();
     int finished_ports;
     finished_ports = 0;
@@ -1203,12 +1204,13 @@ module l1c_tb;
       fork
         begin
           bit [31:0] crowded;
-          int ages [5][WAYS];
-          bit shadow [5];
+          int ages [8][WAYS];
+          bit shadow [8];
           ages = '{'{0, 0, 0, 0, 0, 0, 0, 1}, '{0, 1, 0, 0, 0, 0, 0, 0}, '{1, 0, 0, 1, 0, 0, 0, 0},
-                   '{0, 0, 0, 1, 0, 0, 0, 0}, '{0, 0, 0, 1, 0, 2, 0, 0}};
-          shadow = '{1'b0, 1'b0, 1'b0, 1'b1, 1'b1};
-          for (int round = 0; round < 5; round++) begin
+                   '{0, 0, 0, 1, 0, 0, 0, 0}, '{0, 0, 0, 1, 0, 2, 0, 0}, '{1, 0, 2, 0, 0, 0, 0, 0},
+                   '{0, 1, 0, 0, 2, 0, 0, 0}, '{0, 0, 0, 1, 0, 0, 2, 0}};
+          shadow = '{1'b0, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0};
+          for (int round = 0; round < 8; round++) begin
             crowd_cache(index, crowded, round == 0 ? 600 : 300);
             age_pattern_evict(index, crowded, ages[round], shadow[round], round);
           end
