@@ -37,7 +37,7 @@ A run is chosen with ``+test=NAME`` and ``+seed=N`` (1 unless given). The first 
    * - ``store_rates``
      - sequential, partial and merging store-hit rates, a full store buffer, uncacheable loads behind buffered stores, more uncacheable stores than credits
    * - ``miss_order``
-     - hits behind misses on every port, and five victim-age patterns in every cache
+     - hits behind misses on every port, and eight victim-age patterns in every cache
    * - ``store_stream``
      - store-hit streams with loads, two interleaved store-miss streams and their intake rate
    * - ``memory_order``
@@ -104,6 +104,15 @@ The sign-off command's mutation check leaves some mutants alive. Those below wer
    * - ``l1c_cache.sv:669``, the age of a moved line not cleared
      - partition
      - Equivalent. The moved line is written locked, and the victim choice never takes a locked slot. The lock bit clears only through an unlock that hits the line, whose hit sets the age to 0 in the select stage, or through a sweep, which clears the age as well.
+   * - ``l1c_sweep.sv:81``, ``keyed`` updated in every cycle of ``DONE`` (control)
+     - partition
+     - Equivalent. ``keyed`` is read only when ``DONE`` is left, as ``keyed || rekey``, and ``rekey`` does not change while a sweep is open.
+   * - ``l1c_cache.sv:761``, a store in the access stage left out of the hold on the oldest entry (control)
+     - partition
+     - Not equivalent in timing. The oldest entry can be written while a store to its word is in the access stage. That store has read the entry's word in the same cycle, so it merges the right bytes into a new entry. Data stay equal, and only the cycle of the drain and of ready can change.
+   * - ``l1c_tag_ram.sv:22``, the March test's enable stuck at 1 for one tag macro (control)
+     - partition
+     - Equivalent. The extra enables fall in cycles where the March engine drives a read, or a write of the value the test writes to that address next. The test's result and the macro's contents after it are the same.
    * - ``l1c_store_intake.sv:250``, the idle count of a line register not cleared by its flush
      - top
      - Equivalent. A flushed register is invalid, its count is read only while it is valid, and the write that makes it valid again clears the count.

@@ -475,6 +475,8 @@ Records:
      - the top's tree left as balanced by the builder; the core-port misses and their cause
    * - ``signoff_l1c_top.rst``
      - the top's first whole sign-off run and what it left open
+   * - ``bench_mutants.rst``
+     - the bench's own key set per run, the invalidate before a first seed, a lost device store on every core and more victim-age patterns; the mutants figures of both levels
    * - ``partition_closure.rst``
      - the partition's scan-enable and SRAM clock buffering, the repair after routing, the tag straps, and its second whole sign-off
    * - ``bist.rst``
