@@ -25,7 +25,7 @@ Every accepted request is given its expected data, status and latency by the mod
 Runs
 ----
 
-A run is chosen with ``+test=NAME`` and ``+seed=N`` (1 unless given). The first seed packet of each run has a hash of the run's name mixed in, so each run loads its own keys and a key bit is seen at both values over the runs.
+A run is chosen with ``+test=NAME`` and ``+seed=N`` (1 unless given). The first seed packet of each run has a hash of the run's name mixed in, so each run loads its own keys and most key bits are seen at both values over the runs. Which bits are is a matter of chance, not a check.
 
 .. list-table::
    :header-rows: 1
