@@ -58,4 +58,6 @@ What stays open
 
 In M4 the gate-level simulation passed all 24 items, every run on the partition's synthesized and final netlists of the current build, from three random starts and from all ones. The top's gate-level simulation was not run, for lack of time: it repeats the twelve runs on both netlists of the whole top from four starts.
 
+Run M5 repeated the top's checks on commit a44fa99. Its bench and coverage checks passed (285 s and 397 s, 99.3% of lines and 99.0% of branches as in M2), but the command ended after 15 minutes, 38 mutant runs into its mutants check, with no verdict and no report, and the cause was not found. The top's figures therefore stand as M2's, on the bench before the three added victim patterns.
+
 The top's mutants check still fails, at 25 of 30. Of the five survivors four are equivalent at the top's ports, and one changes only which of several waiting miss channels is read first on AXI, an order the specification leaves free. The partition's three survivors are equivalent through the top. The reasons are given for each in the testbench page (``doc/testbench.rst``), and the top's check stands in ``signoff/pending``.
