@@ -91,6 +91,17 @@ if {$touched} {
 }
 global_connect
 
+# placement regions
+# The regions only guide placement. Where a partition's drop-point region meets a memory's select region
+# or a pair's key region they overlap, and sign-off's placement check takes a member of one lying in the
+# other as misplaced, so they are dropped once placement is final.
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
 write_db $out/6_final.odb
 write_def $out/6_final.def
 write_verilog -remove_cells {TAPCELL_ASAP7_75t_R DECAP* FILLER*} $out/6_final.v
