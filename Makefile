@@ -14,10 +14,14 @@ include signoff/signoff.mk
 include model/model.mk
 
 .DEFAULT_GOAL := flow
-.PHONY: flow ci clean
+.PHONY: flow ci ci-all clean
 flow: $(FLOW_TARGETS)
 
-ci: flow $(CI_TARGETS)
+# The function checks need no layout, so they run beside the flow, three jobs at a time.
+ci:
+	$(MAKE) --no-print-directory -j3 ci-all
+
+ci-all: flow $(CI_TARGETS)
 
 clean:
 	rm -rf $(BUILD)/l1c_part $(BUILD)/l1c_top
