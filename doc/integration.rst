@@ -63,21 +63,26 @@ Clocks
 
 ``clk_core`` (1.05 GHz) is the clock of the cores, and every core port is timed against it. ``clk_fabric`` (800 MHz) is the fabric's clock and times the AXI port and the message link. The two clocks must be treated as asynchronous. Every crossing inside the block ends in a synchronizer or a Gray-coded FIFO pointer, and no constraint between the two clocks is needed outside it. In scan shift both clocks run at 100 MHz. The block's timing assumes each clock pin is driven by a BUFx4 and every other input by a BUFx2, with 10 fF on every output.
 
-Inside the top, ``clk_core`` drives two trees from its pin. A balanced spine of BUFx12f cells reaches the four partitions' clock pins, and each partition has its own tree behind its pin. A chain of buffers delays the tree of the band's registers until their mean arrival, at the slow corner, is within about 24 ps ahead of the mean arrival at the partitions' core port registers. The port budgets of both clocks count from the mean clock arrival at the registers of their domain, so a core, AXI or message-link register outside the block sees the block as if its own registers were clocked that much after the clock pin. The hand-off SDC names one register clock pin of the final netlist whose latency is that mean, and the Liberty views include the latency in their arcs.
+Inside the top, ``clk_core`` drives two trees from its pin. A balanced spine of BUFx12f cells reaches the four partitions' clock pins, and each partition has its own tree behind its pin. A chain of buffers delays the tree of the band's registers, or one delays the spine, until the band's mean arrival at the slow corner is within 12 ps of the mean arrival at the partitions' core port registers. The port budgets of both clocks count from the mean clock arrival at the registers of their domain, so a core, AXI or message-link register outside the block sees the block as if its own registers were clocked that much after the clock pin. The hand-off SDC names one register clock pin of the final netlist whose latency is that mean, and the Liberty views include the latency in their arcs.
 
 .. list-table::
    :header-rows: 1
 
    * - latency
+     - value (runs N6 and T14)
      - reported by
    * - ``clk_core`` at the top's core-domain registers, mean
+     - 771.0 ps at SS, with the derates
      - the top's clock tree stage, at SS on estimated wires; at every corner, the arrival at the reference pin of the hand-off SDC
    * - ``clk_core`` at the partitions' core port registers, mean
+     - 775.3 ps at SS, with the derates
      - the top's clock tree stage, at SS on estimated wires, as the arrival at the partition pins plus the partition's own mean
    * - ``clk_core`` from a partition's clock pin to its core port registers, mean
+     - 397.5 ps at SS, 281.2 ps at TT, 215.5 ps at FF
      - the latency file written with each of the partition's views, at SS, TT and FF on extracted wires
-   * - ``clk_fabric`` at the fabric-domain registers, mean
-     - the arrival at the reference pin of the hand-off SDC, at every corner
+   * - ``clk_fabric`` at the fabric-domain registers
+     - 436.6 to 458.1 ps at SS by the tree builder, before the derates
+     - the tree stage's log; at every corner, the arrival at the reference pin of the hand-off SDC
 
 Resets and start-up
 -------------------
