@@ -304,15 +304,18 @@ Some of the band's registers are held in placement regions, made after the scan 
      - contents
    * - drop point of partition p
      - under partition p, the top 16 um of the band
-     - that partition's key valid and control registers (``key_valid``, ``ctl_sweep_req``, ``ctl_sweep_rekey``, ``ctl_sweep_cache``, ``ctl_lock_en``), and the queue of its store intake in the write-combining buffer
+     - that partition's key valid and control registers (``key_valid``, ``ctl_sweep_req``, ``ctl_sweep_rekey``, ``ctl_sweep_cache``, ``ctl_lock_en``)
    * - drop point of pair q
      - from 60 um west to 60 um east of the channel between partitions 2q and 2q + 1, the top 16 um of the band
      - the pair's ``key_index`` and ``key_data`` registers
-   * - write-combining lines
-     - the 300 um of the band west of the write-combining memory, below the drop points
-     - the line registers of every store intake
+   * - march test engine
+     - 80 um at the die's centre, below the drop points
+     - the registers of the top's March test engine, which serves both buffer memories
+   * - memory input selects
+     - 38 um beside each buffer memory's pin edge, over the memory's height
+     - the cells that drive the memory's inputs, which select between its own logic and the March test engine
 
-The store link writes the intake's queue directly, so the queue stands under its partition. Placed freely, a queue stood up to 600 um away. The queue is read a cycle after it is written, so the intake's line registers, which the buffer writes into its memory as a whole line of 256 bits, can stand beside that memory at the east end.
+The selects beside each memory let the engine reach it over a few wide nets rather than over a wire for each of its 256 data bits. The regions only guide placement, and the last stage drops them, because a drop point and a select region or a pair's region overlap and sign-off's placement check would count a member of one lying in the other as misplaced. The store intakes' queues are left to the placer: held under their partitions they crowded the band there and made timing worse, although placed freely a queue can stand far from its partition.
 
 Each core port pin of the top stands straight above the partition pin that it feeds, on the same layer, and each partition scan chain pin straight below its partition pin. Every core port has one BUFx2 straight below its pin, in five rows of placement sites between the partitions and the north edge. The fabric, message link, error, test, clock and reset pins are on the south edge within the 200 um span at the die's centre, on M5. The band is placed at a density of 0.45 with a site of padding on each side of every cell, to keep global routing out of overflow under the three horizontal signal layers.
 
@@ -339,7 +342,7 @@ The tree builder builds the band's tree from ``clk_core`` with the partitions ta
 
 The four partition clock pins hang from a balanced spine of their own, laid out by the tree script from the port. Its root is a BUFx12f midway between the clock pins of partitions 1 and 2, 6 um below the partitions. A repeater midway to each side feeds a node midway between the pins of partitions 0 and 1, or 2 and 3, and each node feeds one tap under each of its two pins. Every stage is a BUFx12f, and the pins are evenly spaced, so the four paths are alike.
 
-A chain of buffers at the root of the band's tree aligns the band with the partitions. The script adds one BUFx4f at a time between the clock port and the band's tree, and after each it estimates the mean clock arrival at the band's registers and at the partitions' core port registers, which is the arrival at a partition pin plus the mean from the partition's slow view. It stops when the band is less than 24 ps, about one stage, ahead of the partitions, at the slow corner. The band stops ahead rather than behind because the core outputs had about 30 ps more in hand than the inputs when the two means met. A laid-out binary trunk along the band was tried first (run T1). It split at the die's centre, where most of the band's logic lies, so paths across the centre shared only the root, and the derates of about 650 ps of unshared clock path left the write-combining buffer's control 193 ps short.
+A chain of buffers at the root of the band's tree aligns the band with the partitions. The script adds one BUFx4f at a time between the clock port and the band's tree, and after each it estimates the mean clock arrival at the band's registers and at the partitions' core port registers, which is the arrival at a partition pin plus the mean from the partition's slow view. It stops when the partitions are less than 12 ps, half a stage, later than the band at the slow corner. Stopping one stage early instead (run T9) left the core inputs more hold to pad at the fast corner, and one then missed setup behind five hold buffers. A laid-out binary trunk along the band was tried first (run T1). It split at the die's centre, where most of the band's logic lies, so paths across the centre shared only the root, and the derates of about 650 ps of unshared clock path left the write-combining buffer's control 193 ps short.
 
 The buffer memories' clock pins are taken off the tree and each gets a buffer of its own, of the same cell as the nearest register's leaf buffer and fed from its input, beside it. Hung on the leaf itself, a memory slowed that leaf's edges to 71 ps at the typical corner.
 
@@ -399,8 +402,8 @@ Timing is closed at SS with 30 ps setup and 10 ps hold uncertainty and 5% OCV, 1
      - 6.97 ns
      - 10 - 3.0 - 0.030, with 3.0 ns of external delay
    * - band against the partitions' core port registers
-     - at most about 24 ps early
-     - one stage of the alignment chain, at SS
+     - within 12 ps, the band not later
+     - half a stage of the alignment chain, at SS
 
 The partition's 450 ps stands in its own constraints only. The top holds its core ports to the specification's 380 ps and times each path from its port, through its port buffer and the partition's view, to the partition's register. The 70 ps are the part of that path that the partition's own run cannot see. The partition's views carry no drivers, because the top times the partition's pins behind its own cells. The setup slack of each level is read from the sign-off runs listed in the README.
 
