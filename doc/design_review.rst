@@ -165,8 +165,8 @@ Findings R1 to R14 come from the design review of the first architecture, which 
    * - L5
      - serious
      - With the band's tree and the spine of T2, the store link of each partition missed setup into its intake queue in the write-combining buffer by up to 166 ps, because the placer put partition 3's queue about 600 um from the partition (run T2).
-     - Each partition's intake queue stands in the drop-point region under it, and the intakes' line registers in a region beside the write-combining memory.
-     - a top build on this floorplan, not yet recorded
+     - Open. Held in regions under their partitions, the queues crowded the band and timing got worse (runs T4 and T7), so they are left to the placer. The cells that select each buffer memory's inputs stand beside it, which took the March test engine's paths to the east memory from -207.6 to -115.4 ps (T10). Closing the rest needs a register stage at each partition's drop point on the store and miss links and at each memory's inputs, an RTL change that was not made.
+     - T11 and T14 in the flow (-119.8 ps), listed in ``signoff/pending``
    * - L6
      - moderate
      - At the 450 ps port budget, the clock gates of the request queues, whose enables come straight from the core request inputs, are clocked about 300 ps ahead of the mean, and the enable of one missed setup by 1.2 ps (run N5).
