@@ -28,6 +28,11 @@ lef = "$build/l1c_part/l1c_part.lef"
 gds = "$build/l1c_part/6_final.gds"
 lib = { slow = "$build/l1c_part/l1c_part_slow.lib", typical = "$build/l1c_part/l1c_part_typical.lib", fast = "$build/l1c_part/l1c_part_fast.lib" }
 
+# the bump feed points are generated from the grid and committed, since sign-off reads them from here
+[[rebuilt]]
+built = "$build/l1c_top/ir_bare_grid/power_sources.toml"
+committed = "signoff/l1c_top.power.toml"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/l1c_top_func.sdc"]
