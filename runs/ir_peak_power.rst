@@ -7,6 +7,60 @@ grid to the M1 rails. The specification's limit on the static drop is 0.5% of th
 a partition (3.5 mV) and 1.9% at the top (13.3 mV). Every figure below is an estimate, because the
 memories' Liberty and power figures are typical only.
 
+Final layouts
+-------------
+
+On the final layouts of the 6:1 outline (partition N6, top T14), sign-off's ``ir`` check ran in the partition's whole run S5 and in the top's run S4P, and the own drop run at the specification's power in D2 (``make signoff-drop`` on the instance tables of S5 and S4P). The maps in ``runs/images/`` are now drawn from S5 and S4P.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and net
+     - run, power
+     - worst drop
+     - worst node
+     - highest source current
+   * - part VDD
+     - S5, 104.6 mW, memories at Liberty power
+     - 0.418%, 2.92 mV
+     - a tag memory's pins in data-cache pair 2 (144.2, 53.0)
+     - 34.94 mA on one M6 pin strap
+   * - part VSS
+     - S5
+     - 0.418%, 2.92 mV
+     - the same tag memory (144.2, 52.6)
+     - 34.90 mA
+   * - top VDD
+     - S4P, 464.5 mW, memories at Liberty power
+     - 1.152%, 8.06 mV
+     - a pin of ``g_part[1]`` (468.7, 117.3)
+     - 56.24 mA at the bump near (405.1, 115.2)
+   * - top VSS
+     - S4P
+     - 1.223%, 8.56 mV
+     - a pin of ``g_part[3]`` (998.7, 117.2)
+     - 62.94 mA at the bump near (400.1, 162.7)
+   * - part VDD, VSS
+     - D2, 59.5 mW, memories at the specification's power
+     - 0.358%, 0.303%
+     - a clock leaf buffer (120.5, 7.0), a memory clock buffer (230.7, 57.0)
+     - 
+   * - top VDD, VSS
+     - D2, 290.1 mW
+     - 0.691%, 0.713%
+     - the east buffer memory (1037.4, 25.6), a pin of ``g_part[3]`` (998.7, 117.2)
+     - 
+
+::
+
+    l1c_top VSS worst 1.223% 8.56 mV at g_part[3].u_part x 998.683 y 117.224 layer M1, a pin of g_part[3].u_part
+    l1c_top VSS path by layer: M6 16 x 32.0 um peak 0.646 mA, V6 5 x 0.0 um peak 2.337 mA, M7 61 x 64.4 um peak 1.967 mA,
+        V7 7 x 1.7 um peak 0.430 mA, M8 42 x 32.7 um peak 0.812 mA, V8 3 x 0.4 um peak 0.258 mA, M9 17 x 15.1 um peak 0.275 mA
+    DROP l1c_top VDD PASS 0.691% (at most 1.90), 4.84 mV at u_wcb.u_ram.u_ram at 1037.4410 25.6320
+    DROP l1c_part VDD PASS 0.358% (at most 0.50), 2.50 mV at clkbuf_leaf_89_clk_core at 120.4740 7.0200
+
+Both levels pass their limits in sign-off and in the own run, and the sum of the two levels' worst drops is 1.64% at sign-off's power and 1.07% at the specification's. The runs below are those that decided the grid, on the old outline.
+
 Runs
 ----
 
@@ -179,7 +233,7 @@ Pictures
 --------
 
 The maps in ``runs/images/`` are drawn by ``flow/drop_picture.py`` (``make drop-pictures``) from the
-voltage tables of IR2 for the top and IRP for the partition, one for each level and net. Each node is
+voltage tables of S4P for the top and S5 for the partition, one for each level and net. Each node is
 coloured by its drop below the nominal of its net. The scale ends at the level's limit, a node over it
 is red, the legend marks the maximum, and rings mark the worst node. Macro outlines come from the final
 DEF. At the top the partitions are blank apart from their single terminal, and the buffer memories
