@@ -447,8 +447,98 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 0
      - 0
      - core inputs -8.0, outputs -50.5; 1,059.264 x 179.28 um (5.91:1, 189,904 um2)
+   * - S5
+     - part
+     - whole sign-off of N6 (commit 0091370), with --record
+     - full sign-off
+     - +29.3
+     - 0
+     - +0.6
+     - 0
+     - 0
+     - 27 checks pass; clocks fails on port skew, 56.7 ps against 47.6 at SS on twelve request-queue registers; IR 0.418%, 104.6 mW, mutants 27 of 30 and 17 of 20, coverage 98.9% and 97.9%, DRC on its sample and LVS pass
+   * - N7, N8
+     - part
+     - scratch, the request-queue gates behind a smaller buffer (BUFx2 SL, then R)
+     - GDS (N8)
+     - +31.8 (N8)
+     - 0
+     - +11.1 (N8)
+     - 6 edges over (N7), 0 (N8)
+     - 0 (N8)
+     - N8's port skew still 56.1 ps at SS (23 registers over, clocks check alone); not kept
+   * - S4
+     - top
+     - sign-off of T14 (commit 0091370), the layout, logic and timing checks
+     - checks named
+     - -172.4
+     - -20,830
+     - -20.8 (FF)
+     - 0
+     - 
+     - placement, equiv, rtl, structure, crossings, grid, macros, routing, lvs, corners and parasitics pass; slack, electrical and clocks fail (see ``signoff/pending``)
+   * - C2
+     - both
+     - CI from a clean clone of 2c86fef with an empty HOME
+     - CI
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passed in 1,242 s (20.7 min) while two sign-off runs shared the machine
+   * - S4P
+     - top
+     - sign-off of T14, power and drop
+     - checks named
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 464.5 mW at TT; drop 1.152% on VDD and 1.223% on VSS against 1.9%
+   * - S4D
+     - top
+     - sign-off of T14, DRC
+     - drc deck
+     - 
+     - 
+     - 
+     - 
+     - 324 markers
+     - M4.W.3 over the partitions' tag memories, in 382 of 1,908 windows; no other rule beyond a stock block's
+   * - D2
+     - both
+     - the own drop run at the specification's power on N6 and T14, with the instance tables of S5 and S4P
+     - make signoff-drop
+     - 
+     - 
+     - 
+     - 
+     - 
+     - partition 0.358% and 0.303% (59.5 mW), top 0.691% and 0.713% (290.1 mW); refuses a tenth of the partition's limit
+   * - FL1
+     - both
+     - flat timing of N6 and T14 on the parasitics of S4 and S5
+     - make signoff-flat
+     - -172.5
+     - -21,136
+     - +2.5
+     - 
+     - 
+     - 727 setup endpoints at SS; shift met; scan shift, four-state reset, March test and targets pass on the same netlists
+   * - H1
+     - both
+     - make handoff on N6 and T14
+     - views
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every view written; the top was built with the partition's final views; the check refuses a changed fast view
 
-``signoff.csv`` is written by the sign-off command's ``--record`` option, not by hand. It holds the partition's figures of runs S2 and S2F; the top has none yet, because S3 was stopped before its end.
+``signoff.csv`` is written by the sign-off command's ``--record`` option, not by hand. It holds the partition's figures of run S5; the top has none yet, because no whole top run has ended.
 
 Records:
 
@@ -491,3 +581,5 @@ Records:
      - the partition's 253.4 x 118.8 um outline at 63%, its 450 ps core-port budget and the request-queue gates
    * - ``top_outline_clock.rst``
      - the 6:1 die, the memories at the band's ends, the top's clock distribution and the band placement
+   * - ``signoff_6to1.rst``
+     - the sign-off runs S4, S4P, S4D and S5 on the 6:1 outline, and what they left open
