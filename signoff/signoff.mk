@@ -239,22 +239,10 @@ $(VERIF_DIR)/targets/l1c_top.check.log: $(TOP_DIR)/$(TOP_STAGE).def $(FLOORPLAN_
 	@mkdir -p $(@D)
 	-LEVEL=l1c_top DEF=$< MACRO_LEFS="$(TOP_LEFS)" $(OPENROAD_RUN) $(FLOORPLAN_CHECK) > $@ 2>&1
 
-$(VERIF_DIR)/targets/l1c_part.grid.txt: $(PART_DIR)/$(PART_STAGE).def signoff/scripts/grid_report.tcl
-	@mkdir -p $(@D)
-	LEVEL=l1c_part DEF=$< MACRO_LEFS="$(PART_MACRO_LEFS)" REPORT=$@.new \
-	$(SIGNOFF_LAYOUT_RUN) signoff/scripts/grid_report.tcl > $(@D)/l1c_part.grid.log 2>&1
-	mv $@.new $@
-
-$(VERIF_DIR)/targets/l1c_top.grid.txt: $(TOP_DIR)/$(TOP_STAGE).def signoff/scripts/grid_report.tcl flow/top/bumps.tcl
-	@mkdir -p $(@D)
-	LEVEL=l1c_top DEF=$< MACRO_LEFS="$(TOP_LEFS)" REPORT=$@.new BUMPS=$(@D)/bumps.csv \
-	$(SIGNOFF_LAYOUT_RUN) signoff/scripts/grid_report.tcl > $(@D)/l1c_top.grid.log 2>&1
-	mv $@.new $@
-
 $(VERIF_DIR)/targets/summary.txt: $(VERIF_DIR)/targets/l1c_part.check.log $(VERIF_DIR)/targets/l1c_top.check.log \
-		$(VERIF_DIR)/targets/l1c_part.grid.txt $(VERIF_DIR)/targets/l1c_top.grid.txt signoff/scripts/targets.tcl
+		$(HANDOFF_DIR)/grid/l1c_part.rst $(HANDOFF_DIR)/grid/l1c_top.rst signoff/scripts/targets.tcl
 	L1C_PART_CHECK=$(VERIF_DIR)/targets/l1c_part.check.log L1C_TOP_CHECK=$(VERIF_DIR)/targets/l1c_top.check.log \
-	GRID_REPORTS="$(VERIF_DIR)/targets/l1c_part.grid.txt $(VERIF_DIR)/targets/l1c_top.grid.txt" \
+	GRID_REPORTS="$(HANDOFF_DIR)/grid/l1c_part.rst $(HANDOFF_DIR)/grid/l1c_top.rst" \
 	tclsh signoff/scripts/targets.tcl > $@.new 2>&1; status=$$?; \
 	echo "layouts: l1c_part $(PART_STAGE), l1c_top $(TOP_STAGE)"; cat $@.new; mv $@.new $@; exit $$status
 

@@ -38,10 +38,10 @@ result "slvt share" [expr {$part_share <= $slvt_target && $top_share <= $slvt_ta
     [format "%.1f%% in l1c_part, %.1f%% in l1c_top, %d of %d cells (%.1f%%) in the whole design, at most %.0f%%" \
         $part_share $top_share $slvt $cells $share $slvt_target]
 
-# grid reports for the hand-off
+# grid as built, the tables of the hand-off
 foreach report $::env(GRID_REPORTS) {
     set file [open $report]
-    set rows [llength [regexp -all -inline -line {^M\d+\s+(?:VDD|VSS)\s} [read $file]]]
+    set rows [llength [regexp -all -inline -line {^\s*"M\d+", "(?:VDD|VSS)",} [read $file]]]
     close $file
     result "grid [lindex [split [file tail $report] .] 0]" [expr {$rows > 0}] "$rows strap groups in $report"
 }
