@@ -198,18 +198,21 @@ foreach pair {0 1} {
     dict set drop_boxes pair$pair [list [expr {[$west xMax] - $reach}] [expr {$drop_top - $drop_depth}] \
         [expr {[$east xMin] + $reach}] $drop_top]
 }
+proc hold_in_region {block name box members} {
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region {*}$box
+    $region setRegionType INCLUSIVE
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $members {
+        $group addInst $inst
+    }
+    puts "floorplan: region $name holds [llength $members] cells"
+}
 dict for {name box} $drop_boxes {
     if {![dict exists $members $name]} {
         error "floorplan: no drop-point registers for $name"
     }
-    set region [odb::dbRegion_create $block drop_$name]
-    odb::dbBox_create $region {*}$box
-    $region setRegionType INCLUSIVE
-    set group [odb::dbGroup_create $region drop_$name]
-    foreach inst [dict get $members $name] {
-        $group addInst $inst
-    }
-    puts "floorplan: region drop_$name holds [llength [dict get $members $name]] registers"
+    hold_in_region $block drop_$name $box [dict get $members $name]
 }
 
 # march test engine
@@ -224,15 +227,8 @@ foreach inst [$block getInsts] {
         lappend march $inst
     }
 }
-set region [odb::dbRegion_create $block march]
-odb::dbBox_create $region [expr {$middle - $reach}] [[$block getCoreArea] yMin] [expr {$middle + $reach}] \
-    [expr {$drop_top - $drop_depth}]
-$region setRegionType INCLUSIVE
-set group [odb::dbGroup_create $region march]
-foreach inst $march {
-    $group addInst $inst
-}
-puts "floorplan: region march holds [llength $march] registers"
+hold_in_region $block march [list [expr {$middle - $reach}] [[$block getCoreArea] yMin] [expr {$middle + $reach}] \
+    [expr {$drop_top - $drop_depth}]] $march
 
 # memory input selects
 # Each buffer memory's inputs come straight from a select between its own logic and the march test
@@ -255,14 +251,7 @@ foreach memory $buffers facing {east west} {
         if {$inst eq "NULL" || $inst eq $memory || [[$inst getMaster] isSequential]} continue
         lappend selects $inst
     }
-    set region [odb::dbRegion_create $block select_$facing]
-    odb::dbBox_create $region {*}$select_box
-    $region setRegionType INCLUSIVE
-    set group [odb::dbGroup_create $region select_$facing]
-    foreach inst $selects {
-        $group addInst $inst
-    }
-    puts "floorplan: region select_$facing holds [llength $selects] cells beside [$memory getName]"
+    hold_in_region $block select_$facing $select_box $selects
 }
 
 write_db $out/2_1_floorplan.odb
