@@ -447,6 +447,26 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 0
      - 0
      - core inputs -8.0, outputs -50.5; 1,059.264 x 179.28 um (5.91:1, 189,904 um2)
+   * - T12, T13
+     - top
+     - scratch, regions made not to overlap (pair regions lower, select regions shorter), then the band or the spine delayed, whichever was early
+     - GDS (T13)
+     - -292.0 (T13)
+     - -229,541
+     - +5.0
+     - 0
+     - 0
+     - every group of paths worse than T11; not kept, see ``top_outline_clock.rst``
+   * - T14
+     - top
+     - 0091370, T11 with its placement regions dropped in the last stage
+     - GDS
+     - -119.8
+     - -9,238
+     - +5.2
+     - 0
+     - 0
+     - same layout as T11; the layout of S4, S4P and S4D and of the pictures
    * - S5
      - part
      - whole sign-off of N6 (commit 0091370), with --record

@@ -109,6 +109,19 @@ The select regions of T10 took the march test engine's paths to the east memory 
 
 On the core ports T11 has -8.0 ps on the inputs and -50.5 ps on partition 3's outputs at SS, and +5.2 and +65.8 ps of hold at FF. Partition 3 hangs from the east end of the spine, and its responses leave about 40 ps later than the other partitions'.
 
+After T11
+---------
+
+A first sign-off run on T11 failed its placement check on 243 cells: where a partition's drop region meets a memory's select region or a pair's key region, the regions overlap, and a member of one lying in another counts as misplaced. T12 and T13 made the regions disjoint (the pair regions below the partitions', the select regions no taller than the band below the drop points) and let the spine wait when the band came out late. The band's tree came out 47 ps later than in T11, and every group of paths got worse:
+
+::
+
+    T13  -292.0 ps, -229.5 ns:  u_wcb -> u_wcb  615 endpoints -292.0
+                                g_part -> u_wcb 1942 endpoints -288.8
+                                u_bist -> u_wcb  204 endpoints -248.5
+
+T14 went back to T11's floorplan and tree and drops the regions in the last stage, once placement is final. Its layout and figures equal T11's (-119.8 ps, -9.2 ns, hold +5.2 ps), and its placement check passes (S4).
+
 What remains
 ------------
 
@@ -117,4 +130,4 @@ The core-port misses of S3 (-120 ps over 448 endpoints) are down to -8 ps on inp
 Not checked
 -----------
 
-Sign-off's timing, clocks and drop checks on T11 are recorded in ``runs/README.rst`` as runs S4 and S4D. The alignment at the fast corner was read from the flow only.
+Sign-off's checks on T14 are in ``signoff_6to1.rst`` (S4, S4P, S4D). The alignment at the fast corner was read from the flow only.
