@@ -567,6 +567,16 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 0
      - 0
      - passed in 971 s (16.2 min); the flow's figures equal T14's
+   * - C4
+     - both
+     - CI from a clean clone of b093c5b with an empty HOME
+     - CI
+     - -119.8
+     - -9,238
+     - +5.2
+     - 0
+     - 0
+     - passed in 970 s; the floorplan procedure and the targets' grid input changed, the layouts did not
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option, not by hand. It holds the partition's figures of run S5; the top has none yet, because no whole top run has ended.
 
