@@ -237,6 +237,8 @@ module l1c_top
   logic [PARTS-1:0] part_bist_fail;
   logic bist_run_q;
   logic bist_active;
+  (* keep *) logic bist_select_wcb;
+  (* keep *) logic bist_select_refill;
   logic bist_ce;
   logic bist_we;
   logic [5:0] bist_addr;
@@ -514,7 +516,7 @@ module l1c_top
     .response(write_ack),
     .error_clear(error_clear),
     .err_flags(err_flags),
-    .bist_active(bist_active),
+    .bist_active(bist_select_wcb),
     .bist_ce(bist_ce),
     .bist_we(bist_we),
     .bist_addr(bist_addr),
@@ -565,7 +567,7 @@ module l1c_top
     .rf_last(rf_last),
     .rf_error(rf_error),
     .rf_data(rf_data),
-    .bist_active(bist_active),
+    .bist_active(bist_select_refill),
     .bist_ce(bist_ce),
     .bist_we(bist_we),
     .bist_addr(bist_addr),
@@ -724,6 +726,21 @@ module l1c_top
     .ram_wdata(bist_wdata),
     .ram_rdata({refill_ram_rdata, wcb_ram_rdata})
   );
+
+  // march test select of each buffer macro
+  // The engine's active flag takes each buffer macro's inputs from the engine and holds the macro's own users off.
+  // It fans out to every input multiplexer of both macros, at the band's two ends, so each macro gets a registered
+  // copy that is placed beside it. A copy rises one cycle after the flag, together with the engine's first macro
+  // enable, which is registered too, and falls one cycle after the flag, when the engine has flushed its reads.
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      bist_select_wcb <= 1'b0;
+      bist_select_refill <= 1'b0;
+    end else begin
+      bist_select_wcb <= bist_active;
+      bist_select_refill <= bist_active;
+    end
+  end
 
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
