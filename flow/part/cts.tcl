@@ -90,28 +90,32 @@ foreach iterm $memory_pins {
 }
 puts "memory clock pins on register leaves: [llength $memory_pins]"
 
-# clock gates of the request queues
-# A gate whose enable comes straight from a core request input is clocked about 300 ps ahead of the mean,
-# with its queue registers' own tree behind it, and at the 450 ps port budget its enable missed by a few ps.
-# Its clock is taken one buffer later, which moves the gate and its registers together by about 25 ps.
+# clock gates of the data cache's request queues
+# A gate whose enable comes straight from ls_req_valid is clocked about 300 ps ahead of the mean, with its
+# queue registers' own tree behind it, and at the 450 ps port budget its enable missed by about 2 ps (run N9).
+# Clocking the gate one buffer later (N6) met that path but took its registers past the port skew limit.
+# The gate takes the super-low threshold flavour, whose enable setup is about 22 ps shorter at SS, and stays
+# where the tree put it. The instruction cache's gates keep theirs: their enables meet the budget, and the
+# faster gate took their registers 56 ps ahead of the mean (N20).
 set count 0
 foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set master [$inst getMaster]
+    if {![string match ICG* [$master getName]]} continue
     set sources [get_fanin -to [get_pins [$inst getName]/ENA] -startpoints_only]
-    set ports [lsearch -all -inline -glob [lmap pin $sources {get_full_name $pin}] {[il][fs]_*}]
-    if {![llength $ports]} continue
-    set clock_pin [$inst findITerm CLK]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] request_gate_delay_[incr count]]
-    set net [odb::dbNet_create $block request_gate_delay_${count}_net]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [$clock_pin getNet]
-    $clock_pin disconnect
-    $clock_pin connect $net
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation {*}[$inst getLocation]
-    $buffer setPlacementStatus PLACED
+    if {![llength [lsearch -all -inline -glob [lmap pin $sources {get_full_name $pin}] ls_*]]} continue
+    regsub {_ASAP7_75t_[A-Z]+$} [$master getName] _ASAP7_75t_SL flavour
+    $inst swapMaster [[ord::get_db] findMaster $flavour]
+    incr count
 }
-puts "request queue gates clocked one buffer later: $count"
+puts "data cache request queue gates in the super-low threshold flavour: $count"
+
+# port buffers
+# Each port buffer and its port net are held from here on, so that no repair hangs logic on the pin itself, as
+# the repairs after the tree did on if_req_addr[22] in run N13, or turns the buffer into a delay cell.
+# The clock and the test controls have no port buffer.
+set port_nets [get_nets -of_objects [concat [delete_from_list [all_inputs] [get_ports {clk_core scan_en test_mode}]] [all_outputs]]]
+set_dont_touch $port_nets
+set_dont_touch [get_cells -of_objects [get_pins -of_objects $port_nets -filter "direction != internal"]]
 
 # port budgets follow the tree
 set ::clock_tree_built 1
@@ -121,9 +125,10 @@ report_corner_slack tree
 report_clock_skew
 
 # repair at both corners
-# Hold is repaired with a margin, since the memory inputs need 50 ps of hold at every corner and sign-off's extraction reads a little worse.
+# Hold is repaired with a margin, since the memory inputs need 50 ps of hold at every corner. The repair after
+# routing pads the rest with delay cells, which take less area than these buffers (runs N17 and N23).
 repair_design
-repair_timing -setup -hold -hold_margin 15
+repair_timing -setup -hold -hold_margin 10
 detailed_placement
 check_placement
 estimate_parasitics -placement

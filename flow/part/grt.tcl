@@ -11,9 +11,11 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 # layers and capacity
 # The congestion map at a flat adjustment showed its overflow at the channel mouths on M3 and M6 and under
 # the key band. M2 keeps room for pin access, and the upper layers give all their tracks to the long way buses.
+# M3 keeps 15% of its tracks back. At 20% the mouth of the first data cache channel at the row gap ended one
+# vertical track over after repair in runs N24 and N25, and detailed routing has ended every run with no violation.
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_global_routing_layer_adjustment M2 0.35
-set_global_routing_layer_adjustment M3 0.2
+set_global_routing_layer_adjustment M3 0.15
 set_global_routing_layer_adjustment M4-M6 0.0
 file delete $::env(RESULTS)/5_1_grt.congestion.rpt $::env(RESULTS)/5_1_grt.repaired.congestion.rpt
 global_route -congestion_report_file $::env(RESULTS)/5_1_grt.congestion.rpt -verbose
@@ -29,7 +31,8 @@ check_antennas
 # repair on the global routes
 global_route -start_incremental
 repair_design
-repair_timing -setup -hold -hold_margin 15
+# hold is padded after routing, with delay cells
+repair_timing -setup
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(RESULTS)/5_1_grt.repaired.congestion.rpt
 check_placement
