@@ -43,14 +43,85 @@ proc net_pins {block} {
 }
 set before [net_pins $block]
 
-# repair on the routed wires, with the port buffers held
-# repair_design is left out: on the routed top it buffered 155 long wires and took TNS from -7.0 to -34.5 ns
+remove_fillers
+global_route -start_incremental
+
+# test-control trees on the routed wires
+# scan_en and test_mode are constant under case analysis in both modes, so the repair passes their trees over,
+# and routed they left the write-combining buffer's line clock gates with 0.45 ns of slew at their test enables
+# in sign-off (run S4). Their trees alone are repaired here, with case analysis lifted and every other net held,
+# because repair_design on all nets of the routed top buffered 155 long wires and took TNS from -7.0 to -34.5 ns.
+set test_nets {}
+set frontier [lmap port {scan_en test_mode} { [$block findBTerm $port] getNet }]
+while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+        dict set test_nets [$net getName] 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL" && ![dict exists $test_nets [$output getName]]} {
+                lappend next $output
+            }
+        }
+    }
+    set frontier $next
+}
+set held {}
+foreach net [$block getNets] {
+    if {![dict exists $test_nets [$net getName]] && ![$net isDoNotTouch]} {
+        lappend held $net
+    }
+}
+puts "eco: test-control nets [dict size $test_nets], [llength $held] nets held"
+foreach net $held {
+    $net setDoNotTouch 1
+}
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+foreach net $held {
+    $net setDoNotTouch 0
+}
+
+# port buffers
+# A repair for setup can take a port's buffer away (bist_run in run T18), which sign-off's port-buffer check
+# refuses. Each port that has lost its buffer gets one again beside its pin, and keeps it.
+set dbu [$block getDefUnits]
+set restored {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {$name in {clk_core clk_fabric scan_en test_mode} || [$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set iterms [[$bterm getNet] getITerms]
+    if {![llength $iterms]} {
+        continue
+    }
+    set buffered [expr {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]}]
+    if {$buffered} {
+        continue
+    }
+    set box [$bterm getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    set net [get_nets -of_objects [get_ports $name]]
+    set buffer [insert_buffer -net $net -buffer_cell BUFx2_ASAP7_75t_R -location $location \
+        -buffer_name port_buffer -net_name port_net]
+    set_dont_touch $buffer
+    set_dont_touch $net
+    lappend restored $name
+}
+puts "eco: port buffers restored at [llength $restored] ports: $restored"
+
+# hold repair on the routed wires, with the port buffers held
+# repair_design on all nets is left out, for the reason above.
 set hold_worst [tcl::mathfunc::min {*}[lmap corner {slow fast} {
     sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]
 }]]
 puts "eco: worst hold slack [format %.1f $hold_worst] ps"
-remove_fillers
-global_route -start_incremental
 # Hold alone is repaired here, and only where it misses. Setup repair on the routed top, and hold repair with
 # a margin, moved hundreds of nets for no gain on the core inputs, and their new wires left over a thousand
 # router violations at the band's centre. The core inputs miss setup and hold in some runs, since their window
