@@ -1,6 +1,8 @@
 SIGNOFF_DIR := $(BUILD)/signoff
 VERIF_DIR := $(BUILD)/verif-scripts
 SIGNOFF_JOBS ?= 4
+# --record writes each level's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 # layout stage the scripts read, the final one once it exists
 PART_STAGE ?= $(if $(wildcard $(PART_DIR)/6_final.odb),6_final,3_place)
@@ -18,10 +20,10 @@ signoff: $(PART_FINAL_GDS) $(TOP_FINAL_GDS)
 	exit $$status
 
 signoff-part:
-	signoff run signoff/l1c_part.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/l1c_part
+	signoff run signoff/l1c_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/l1c_part
 
 signoff-top:
-	signoff run signoff/l1c_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/l1c_top
+	signoff run signoff/l1c_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/l1c_top
 
 signoff-scripts: signoff-scan signoff-scan-refuses signoff-xcheck signoff-xcheck-refuses \
 	signoff-bist signoff-bist-refuses signoff-flat signoff-targets signoff-drop signoff-drop-refuses
