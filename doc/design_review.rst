@@ -1,7 +1,7 @@
 Design review
 =============
 
-Findings R1 to R14 come from the design review of the first architecture, which worked concrete cases through the requirements and the first plan in three parts: ordinary operation, limits and mode changes, and budgets. Findings S1 to S7 come from a second reading of the revised plan against the requirements, in which nothing was run. Findings V1 to V5 come from the review of the outline, clock and grid plan after the first full pass, and L1 to L7 from the runs that changed the architecture after it, each named in its row. Every fix below is part of the design specification. The last column names the testbench run (``+test=NAME``), the Murphi model, or the run of the flow or the sign-off command that covers each finding. Runs are named as in the table of runs, and a run that has not yet been made is marked so.
+Findings R1 to R14 come from the design review of the first architecture, which worked concrete cases through the requirements and the first plan in three parts: ordinary operation, limits and mode changes, and budgets. Findings S1 to S7 come from a second reading of the revised plan against the requirements, in which nothing was run. Findings V1 to V5 come from the review of the outline, clock and grid plan after the first full pass, and L1 to L8 from the runs that changed the architecture after it, each named in its row. Every fix below is part of the design specification. The last column names the testbench run (``+test=NAME``), the Murphi model, or the run of the flow or the sign-off command that covers each finding. Runs are named as in the table of runs, and a run that has not yet been made is marked so.
 
 .. list-table::
    :header-rows: 1
@@ -165,17 +165,22 @@ Findings R1 to R14 come from the design review of the first architecture, which 
    * - L5
      - serious
      - With the band's tree and the spine of T2, the store link of each partition missed setup into its intake queue in the write-combining buffer by up to 166 ps, because the placer put partition 3's queue about 600 um from the partition (run T2).
-     - Open. Held in regions under their partitions, the queues crowded the band and timing got worse (runs T4 and T7), so they are left to the placer. The cells that select each buffer memory's inputs stand beside it, which took the March test engine's paths to the east memory from -207.6 to -115.4 ps (T10). Closing the rest needs a register stage at each partition's drop point on the store and miss links and at each memory's inputs, an RTL change that was not made.
+     - Open. Held in regions under their partitions, the queues crowded the band and timing got worse (runs T4 and T7), so they are left to the placer. The cells that select each buffer memory's inputs stand beside it, which took the March test engine's paths to the east memory from -207.6 to -115.4 ps (T10), and the select is registered beside each memory (L8). Closing the store and miss links needs a register stage at each partition's drop point, an RTL change that was not made.
      - T11 and T14 in the flow (-119.8 ps), listed in ``signoff/pending``
    * - L6
      - moderate
      - At the 450 ps port budget, the clock gates of the request queues, whose enables come straight from the core request inputs, are clocked about 300 ps ahead of the mean, and the enable of one missed setup by 1.2 ps (run N5).
-     - Each such gate takes its clock through one more buffer, which moves it and its registers together by about 25 ps.
-     - N6 in the flow (setup +25.0 ps, hold +10.1 ps); the partition's sign-off run, not yet made on this outline
+     - The data cache's request-queue gates are the super-low threshold flavour of the ICG cell, whose enable setup is about 22 ps shorter. One more buffer ahead of each gate (N6) met the budget but took the queue registers past the port skew limit in sign-off (S5).
+     - N26 in the flow (setup +27.0 ps) and in sign-off (slack and clocks pass)
    * - L7
      - moderate
      - At the 450 ps port budget the placer drew the request copies toward the north pins, and global routing left one or two gcell edges over at the mouths of the data cache's channels and at the south pins, which a 42 um clearance had packed together (runs N2 to N4).
      - Placement runs at a density of 0.56 and heeds the routing estimate, the south pins keep clear of the outer 36 um only, and they stand at least two tracks apart.
      - N5 and N6, with no gcell edge over at global route
+   * - L8
+     - moderate
+     - The top's March test engine switched both buffer memories' input multiplexers from its state decode, through one net that fans out to every input of both memories at the band's two ends. That path set the top's worst setup, -119.8 ps in the flow and -172.4 ps in sign-off (T14, S4).
+     - Each memory takes the engine's active flag through a register of its own beside it. The copy rises with the engine's first memory enable, which is registered too, and falls one cycle after the engine's flush, so the memory's own users are held off for one cycle more.
+     - the top's bench, coverage and mutants checks (run M6); the March test on the top's netlist in ``make signoff``; T16 and T18 in the flow, with no March test path among the misses
 
 Checked and found to hold in the first round: macro counts and widths (16 KB per cache, 28-bit tags), the timing budgets of the port, index and compare paths, the buffer drain rates, the sweep length, the victim guarantee with way 7 unlocked, pin counts on every edge, and the cell counts against the sign-off capacity.

@@ -200,7 +200,7 @@ Test is full scan with clock gating. Every flop is swapped for its scan twin of 
 
 Mode ``shift`` holds ``scan_en`` and ``test_mode`` at 1 and runs both clocks at 100 MHz. The clock gates are ASAP7 ICG cells behind a wrapper, with ``test_mode`` on their test enable. Both test controls are constant in each mode, so the placer's repair leaves their nets alone. The stitch therefore builds their trees itself, with at most 12 loads on each buffer, and gives each partition pin of these trees a buffer of its own at the pin. Case analysis is lifted during the electrical repairs, so that the trees meet the slew limit.
 
-A March C- engine in each partition tests its 32 macros in parallel, and one at the top tests the two buffer macros. BIST runs at functional speed in ``func``. The longest test is that of the 256-word data macros, 10 x 256 = 2,560 accesses, so BIST takes about 2,600 core cycles.
+A March C- engine in each partition tests its 32 macros in parallel, and one at the top tests the two buffer macros. BIST runs at functional speed in ``func``. The longest test is that of the 256-word data macros, 10 x 256 = 2,560 accesses, so BIST takes about 2,600 core cycles. At the top, each buffer macro takes the engine's active flag through a register of its own beside the macro (``bist_select_wcb``, ``bist_select_refill``), which switches the macro's input multiplexers and holds off the macro's own users. The copy rises one cycle after the flag, together with the engine's first macro enable, which is also registered, and falls one cycle after the engine's flush. Taken straight from the engine's state decode, the flag had set the top's worst path, across the band to the east macro (run T14).
 
 Floorplan
 ---------
@@ -331,7 +331,7 @@ Partition
 
 The tree builder builds the partition's tree from ``clk_core`` with a skew target of 70 ps, on BUFx4f, BUFx8 and BUFx12f cells, with half-spacing rules, balanced for the wire values of M5. A target of 30 ps left the tree no tighter and cost a third more hold buffers. The 32 memories are taken off the clock before the tree is built, because the builder would give them a macro tree of their own, clocked well ahead of the registers. Each memory's clock pin then gets a buffer of its own, of the same cell as the nearest register leaf buffer and fed from that leaf's input, beside it. Only leaves reached from the port through buffers alone are taken, so that no memory stands behind a clock gate. A memory's clock pin loads 25 fF, and two of them on one leaf broke the slew limit.
 
-The clock gates of the request queues, whose enables come straight from the core request inputs, take their clock through one more BUFx4f. The tree reached such a gate about 300 ps ahead of the mean, because the queue's registers have their own tree behind it, and at the 450 ps budget the gate's enable missed by about 1 ps. The extra buffer moves the gate and its registers together by about 25 ps.
+The clock gates of the data cache's request queues, whose enables come straight from ``ls_req_valid``, are the super-low threshold flavour of the ICG cell. The tree reaches such a gate about 300 ps ahead of the mean, because the queue's registers have their own tree behind it, and with the regular flavour the gate's enable missed the 450 ps budget by about 2 ps (run N9). The super-low gate's enable setup is about 22 ps shorter at SS. An extra buffer ahead of the gate met the budget too (N6), but took its registers 56.7 ps after the mean of the port registers, past the port skew limit, and the super-low flavour on the instruction cache's gates as well took theirs 56 ps ahead of it (N20). The instruction cache's gates meet the budget in the regular flavour.
 
 Each partition view session writes the mean clock arrival at the core port registers for its corner (SS, TT and FF), from the partition's clock pin, with the number of registers counted. These are the registers that a core input reaches and those that drive a core output.
 
@@ -351,7 +351,7 @@ Power grid and bumps
 
 Each level has its own grid, and the figures as built are in "Power grid as built", which is generated from both final databases.
 
-The partition's grid has M1 and M2 rails, M5 straps and M6 straps, with its supply pins on M6 for the top to land on. The memories draw most of the partition's current, so each macro has a grid of its own on M5, tied to M4 inside the macro and to the M6 straps above. The macro grids and their via stacks end at the macro outline, which keeps them off the channel tracks of the way buses. A tag macro draws about as much as a data macro under only one or two M6 pairs, so its drop lies in the V5 cuts. Its M5 straps are wider (0.216 um, four cuts at each crossing in place of two), and the middle pair is centred on the macro, where the static analysis feeds in the macro's current.
+The partition's grid has M1 and M2 rails, M5 straps and M6 straps, with its supply pins on M6 for the top to land on. The memories draw most of the partition's current, so each macro has a grid of its own on M5, tied to M4 inside the macro and to the M6 straps above. The macro grids and their via stacks end at the macro outline, which keeps them off the channel tracks of the way buses. A tag macro draws about as much as a data macro under only one or two M6 pairs, so its drop lies in the V5 cuts. Its M5 straps are wider (0.216 um, four cuts at each crossing in place of two), and the middle pair is centred on the macro, where the static analysis feeds in the macro's current. The grid generator ties these straps to the macro's 96 nm M4 pins with two bars of V4 cut and M4 over the pin's full height, an even multiple of M4's minimum width, which the deck's rule M4.W.3 forbids where the macro's own pins are not drawn. The last layout stage therefore redraws each of these ties with one bar of cut and 72 nm of M4 inside the pin.
 
 The top's grid has M1 and M2 rails, M5 and M6 straps as in the partition, one M6 pair along the port buffer rows north of the partitions, and M7, M8 and M9 straps over the whole die. The partitions join the M7 straps from their own M6 pins, and the buffer memories join M5 from their M4 pins. The V6 and V8 arrays have a wider cut pitch than the via rules give, which the DRC deck asks for. Each layer above M6 repeats at a pitch that divides the bump pitch, with VDD a quarter pitch from a bump column or row and VSS three quarters, so every bump pad covers straps of both nets.
 
@@ -643,4 +643,4 @@ Known risks
 RTL freeze
 ----------
 
-The RTL is frozen at commit 8b44c81. The first full pass (both levels routed to GDS and run through the sign-off command, recorded in ``runs/``) called for three RTL changes, all made before the freeze: the drop-point registers on the key link and the sweep controls (a setup miss of 44 ps on the key words to partition 3), one bank of key-word registers for each pair of partitions (1,588 router violations over a buffer memory with a bank for each partition), and a constant select for each seed word of the message link (four bench runs failed on the mutation check's reading of the RTL). The top's setup misses on its core ports in S3 came from its clock tree and the partition's input paths, not from logic depth. Any later RTL change needs a reason from a report, a review or a failing test, and is recorded in ``runs/`` with that reason.
+The RTL is frozen at commit 8b44c81. The first full pass (both levels routed to GDS and run through the sign-off command, recorded in ``runs/``) called for three RTL changes, all made before the freeze: the drop-point registers on the key link and the sweep controls (a setup miss of 44 ps on the key words to partition 3), one bank of key-word registers for each pair of partitions (1,588 router violations over a buffer memory with a bank for each partition), and a constant select for each seed word of the message link (four bench runs failed on the mutation check's reading of the RTL). The top's setup misses on its core ports in S3 came from its clock tree and the partition's input paths, not from logic depth. Any later RTL change needs a reason from a report, a review or a failing test, and is recorded in ``runs/`` with that reason. One such change followed on the 6:1 outline: the buffer macros' march-test select registers (commit a38de51, see Scan and BIST), for the top's worst setup path in T14 (``signoff_closure.rst``).

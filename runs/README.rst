@@ -577,6 +577,96 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 0
      - 0
      - passed in 970 s; the floorplan procedure and the targets' grid input changed, the layouts did not
+   * - N9
+     - part
+     - scratch, N6 without the request-queue gates' extra buffer
+     - GDS
+     - -2.3
+     - -2
+     - +12.4
+     - 0
+     - 0
+     - a data cache gate's enable misses; ``signoff_closure.rst`` has N10 to N25
+   * - N20
+     - part
+     - scratch, every request-queue gate super-low, delay cells for hold, port buffers held
+     - GDS
+     - +25.3
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 62.7%; sign-off's clocks check found the instruction cache's queue registers 56.3 ps early
+   * - N26
+     - part
+     - c5fc108 (comments aside), the data cache's gates super-low, M3 reserve 15%
+     - GDS
+     - +27.0
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 62.8%; the layout of S6 and S6P, and of the release run
+   * - T16
+     - top
+     - scratch, March test select registers, on N19's views
+     - GDS
+     - -70.2
+     - -10,160
+     - +8.2
+     - 0
+     - 0
+     - no March test path among the misses
+   * - T18
+     - top
+     - 3b0a835 (the port buffer restoration added as T18b), on N26's views
+     - GDS
+     - -93.9
+     - -24,733
+     - +4.2
+     - 0
+     - 0
+     - the layout of S7; the release run rebuilds it
+   * - S6
+     - part
+     - sign-off of N26, slack, clocks, electrical and routing
+     - timing
+     - +6.8
+     - 0
+     - +6.6
+     - 
+     - 
+     - port skew within its limit; every item passes
+   * - S6P
+     - part
+     - sign-off of N26, power and drop
+     - drop
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 104.5 mW; 0.484% on VDD and VSS against 0.5%, at a tag memory
+   * - S7
+     - top
+     - sign-off of T18, slack, electrical and clocks
+     - timing
+     - -135.2
+     - -70,420
+     - -27.6
+     - 
+     - 
+     - test-enable slew fixed; bist_run had lost its port buffer (restored in T18b)
+   * - M6
+     - top
+     - the sign-off command's lock, design, bench, coverage and mutants checks on a38de51
+     - function
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench 16 of 16, coverage passes, mutants 25 of 30 and 16 of 20, the same survivors as M2
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option, not by hand. It holds the partition's figures of run S5; the top has none yet, because no whole top run has ended.
 
@@ -623,3 +713,5 @@ Records:
      - the 6:1 die, the memories at the band's ends, the top's clock distribution and the band placement
    * - ``signoff_6to1.rst``
      - the sign-off runs S4, S4P, S4D and S5 on the 6:1 outline, and what they left open
+   * - ``signoff_closure.rst``
+     - the partition's port skew, hold pads, port buffers and tag memory cuts, the top's March test select, test-enable slew and port buffers, and the core-input hold that stays open

@@ -60,4 +60,6 @@ In M4 the gate-level simulation passed all 24 items, every run on the partition'
 
 Run M5 repeated the top's checks on commit a44fa99. Its bench and coverage checks passed (285 s and 397 s, 99.3% of lines and 99.0% of branches as in M2), but the command ended after 15 minutes, 38 mutant runs into its mutants check, with no verdict and no report, and the cause was not found. The top's figures therefore stand as M2's, on the bench before the three added victim patterns.
 
+Run M6 repeated the top's checks on commit a38de51, which gives each buffer memory a registered copy of the March test select, on the bench with the added victim patterns. Every bench run passed, coverage was 99.3% of lines and 99.0% of branches, and the mutants check caught 25 of 30 and 16 of 20, with the same survivors as M2.
+
 The top's mutants check still fails, at 25 of 30. Of the five survivors four are equivalent at the top's ports, and one changes only which of several waiting miss channels is read first on AXI, an order the specification leaves free. The partition's three survivors are equivalent through the top. The reasons are given for each in the testbench page (``doc/testbench.rst``), and the top's check stands in ``signoff/pending``.
