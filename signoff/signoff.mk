@@ -12,7 +12,8 @@ TOP_FINAL_GDS ?= $(TOP_DIR)/6_final.gds
 
 # whole sign-off: the command at each level, one at a time, then the project's own scripts
 .PHONY: signoff signoff-part signoff-top signoff-scripts
-signoff: $(PART_FINAL_GDS) $(TOP_FINAL_GDS)
+# the whole flow first, since the top's run reads the partition's view at every corner and the bump feed points
+signoff: flow
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-part || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
