@@ -76,7 +76,7 @@ Findings R1 to R14 come from the design review of the first architecture, which 
      - moderate
      - The first outline was already at 63.25% after synthesis, and scan, hold buffers and repair add 8 to 24%, which puts the routed partition at 67 to 71%.
      - The partition is sized for 63% after routing, first at about 36,200 um2 (272 x 133 um), and the die becomes 1,134 x 189 um. After synthesis the outline was set from the routed cell area, at 253.368 x 118.8 um (V2).
-     - the floorplan check's utilization item in CI; 62.4% in F5 (open), 63.1% in the flow in N6, not yet through sign-off
+     - the floorplan check's utilization item in CI; 62.4% in F5, 63.1% in N6, 62.8% in N26 and the release run R1, whose partition run is SIGNOFF PASS
    * - R14
      - moderate
      - One core storing to two arrays in turn closes its single line register on every store. Each store then needs a macro read and write, and intake falls to about one store in two cycles for the whole top.
@@ -166,12 +166,12 @@ Findings R1 to R14 come from the design review of the first architecture, which 
      - serious
      - With the band's tree and the spine of T2, the store link of each partition missed setup into its intake queue in the write-combining buffer by up to 166 ps, because the placer put partition 3's queue about 600 um from the partition (run T2).
      - Open. Held in regions under their partitions, the queues crowded the band and timing got worse (runs T4 and T7), so they are left to the placer. The cells that select each buffer memory's inputs stand beside it, which took the March test engine's paths to the east memory from -207.6 to -115.4 ps (T10), and the select is registered beside each memory (L8). Closing the store and miss links needs a register stage at each partition's drop point, an RTL change that was not made.
-     - T11 and T14 in the flow (-119.8 ps), listed in ``signoff/pending``
+     - T14 and T18 in the flow (-119.8 and -93.9 ps) and the release run R1 in sign-off, listed in ``signoff/pending``
    * - L6
      - moderate
      - At the 450 ps port budget, the clock gates of the request queues, whose enables come straight from the core request inputs, are clocked about 300 ps ahead of the mean, and the enable of one missed setup by 1.2 ps (run N5).
      - The data cache's request-queue gates are the super-low threshold flavour of the ICG cell, whose enable setup is about 22 ps shorter. One more buffer ahead of each gate (N6) met the budget but took the queue registers past the port skew limit in sign-off (S5).
-     - N26 in the flow (setup +27.0 ps) and in sign-off (slack and clocks pass)
+     - N26 in the flow (setup +27.0 ps); the release run R1, SIGNOFF PASS at the partition (port skew 39.4 ps)
    * - L7
      - moderate
      - At the 450 ps port budget the placer drew the request copies toward the north pins, and global routing left one or two gcell edges over at the mouths of the data cache's channels and at the south pins, which a 42 um clearance had packed together (runs N2 to N4).

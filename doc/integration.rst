@@ -69,19 +69,19 @@ Inside the top, ``clk_core`` drives two trees from its pin. A balanced spine of 
    :header-rows: 1
 
    * - latency
-     - value (runs N6 and T14)
+     - value (runs N26 and T18)
      - reported by
    * - ``clk_core`` at the top's core-domain registers, mean
-     - 771.0 ps at SS, with the derates
+     - 758.8 ps at SS, with the derates
      - the top's clock tree stage, at SS on estimated wires; at every corner, the arrival at the reference pin of the hand-off SDC
    * - ``clk_core`` at the partitions' core port registers, mean
-     - 775.3 ps at SS, with the derates
+     - 763.8 ps at SS, with the derates
      - the top's clock tree stage, at SS on estimated wires, as the arrival at the partition pins plus the partition's own mean
    * - ``clk_core`` from a partition's clock pin to its core port registers, mean
-     - 397.5 ps at SS, 281.2 ps at TT, 215.5 ps at FF
+     - 382.5 ps at SS, 271.5 ps at TT, 208.8 ps at FF
      - the latency file written with each of the partition's views, at SS, TT and FF on extracted wires
    * - ``clk_fabric`` at the fabric-domain registers
-     - 436.6 to 458.1 ps at SS by the tree builder, before the derates
+     - 399.3 to 418.2 ps at SS by the tree builder, before the derates
      - the tree stage's log; at every corner, the arrival at the reference pin of the hand-off SDC
 
 Resets and start-up

@@ -667,8 +667,28 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 
      - 
      - bench 16 of 16, coverage passes, mutants 25 of 30 and 16 of 20, the same survivors as M2
+   * - C5
+     - both
+     - CI from a clean clone of 4231917 with an empty HOME
+     - CI
+     - -93.9
+     - -24,733
+     - +4.2
+     - 0
+     - 0
+     - passed in 18.1 min; the flow's layouts equal R1's (same DEF of both levels)
+   * - R1
+     - both
+     - release 1.0: make signoff (SIGNOFF_FLAGS=--record) from a clean clone of 4231917 with an empty build
+     - sign-off
+     - -135.2
+     - -70,420
+     - -27.6
+     - 0
+     - 0
+     - partition SIGNOFF PASS (setup +6.8, hold +6.6, drop 0.484%, DRC on 63 of 312 windows); top SIGNOFF OPEN on slack and mutants, every other check passes (DRC on 382 of 1,908 windows, drop 1.151% and 1.221%, 463.1 mW); own scripts pass but flat timing (setup -129.7, hold -13.3). The first pass stopped in the top's bench and drop checks when the disk filled, and make signoff ran again on the same build; scan shift, the four-state reset, the March test and the targets ran in the first pass and were up to date in the second
 
-``signoff.csv`` is written by the sign-off command's ``--record`` option, not by hand. It holds the partition's figures of run S5; the top has none yet, because no whole top run has ended.
+``signoff.csv`` is written by the sign-off command's ``--record`` option, not by hand. It holds the figures of both levels from the release run R1.
 
 Records:
 

@@ -7,10 +7,61 @@ grid to the M1 rails. The specification's limit on the static drop is 0.5% of th
 a partition (3.5 mV) and 1.9% at the top (13.3 mV). Every figure below is an estimate, because the
 memories' Liberty and power figures are typical only.
 
-Final layouts
--------------
+Release 1.0
+-----------
 
-On the final layouts of the 6:1 outline (partition N6, top T14), sign-off's ``ir`` check ran in the partition's whole run S5 and in the top's run S4P, and the own drop run at the specification's power in D2 (``make signoff-drop`` on the instance tables of S5 and S4P). The maps in ``runs/images/`` are now drawn from S5 and S4P.
+In the release run R1 (layouts N26 and T18), sign-off's ``ir`` check passes at both levels, and so does the own drop run at the specification's power. The maps in ``runs/images/`` are drawn from R1 by ``make drop-pictures``. The partition's drop rose from 0.418% (S5) to 0.484%, because its tag memories' ties to their M5 straps now have one bar of V4 cut in place of two (``signoff_closure.rst``), and the worst node is still at a tag memory.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and net
+     - run, power
+     - worst drop
+     - worst node
+     - highest source current
+   * - part VDD
+     - R1, 104.5 mW, memories at Liberty power
+     - 0.484%, 3.39 mV
+     - a tag memory's pins in data-cache pair 2 (144.2, 53.0)
+     - 34.93 mA on one M6 pin strap
+   * - part VSS
+     - R1
+     - 0.484%, 3.39 mV
+     - the same tag memory (144.2, 52.6)
+     - 34.90 mA
+   * - top VDD
+     - R1, 463.1 mW, memories at Liberty power
+     - 1.151%, 8.05 mV
+     - a pin of ``g_part[1]`` (468.7, 117.3)
+     - 56.18 mA at the bump near (405.1, 115.2)
+   * - top VSS
+     - R1
+     - 1.221%, 8.55 mV
+     - a pin of ``g_part[3]`` (998.7, 117.2)
+     - 62.87 mA at the bump near (400.1, 162.7)
+   * - part VDD, VSS
+     - R1, own run, 59.4 mW, memories at the specification's power
+     - 0.362%, 0.299%
+     - a clock leaf buffer (120.5, 7.0), a clock buffer (117.8, 51.6)
+     - 
+   * - top VDD, VSS
+     - R1, own run, 288.7 mW
+     - 0.691%, 0.711%
+     - the east buffer memory (1037.4, 25.6), a pin of ``g_part[3]`` (998.7, 117.2)
+     - 
+
+::
+
+    l1c_part VDD path from M4 (144.205, 52.608) to M6 (141.660, 55.167), 7 resistors, at a source
+    l1c_part VDD path by layer: M4 1 x 2.5 um peak 0.074 mA, V4 1 x 0.0 um peak 0.074 mA, M5 4 x 2.6 um peak 0.647 mA, V5 1 x 0.0 um peak 0.846 mA
+    DROP l1c_part VDD PASS 0.362% (at most 0.50), 2.53 mV at clkbuf_leaf_89_clk_core at 120.4740 7.0200
+    DROP l1c_top VSS PASS 0.711% (at most 1.90), 4.97 mV at g_part\[3\].u_part at 998.6830 117.2240
+
+Layouts of S4 and S5
+--------------------
+
+On the final layouts of the 6:1 outline before the release (partition N6, top T14), sign-off's ``ir`` check ran in the partition's whole run S5 and in the top's run S4P, and the own drop run at the specification's power in D2 (``make signoff-drop`` on the instance tables of S5 and S4P).
 
 .. list-table::
    :header-rows: 1

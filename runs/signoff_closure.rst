@@ -63,6 +63,18 @@ Hold on the core inputs at FF (-20.8 ps in S4) comes from two differences betwee
 
 The window is set by the clock paths of the top's registers and the partitions' port registers, which scale differently from SS to FF. The miss stays in ``signoff/pending``.
 
+Release run R1
+--------------
+
+``make signoff`` from a clean clone of 4231917 rebuilt N26 and T18 to the same DEF files and ran the command at both levels:
+
+::
+
+    SIGNOFF PASS l1c_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN l1c_top (not signed off): 28 passed; open: mutants, slack; not applicable: frozen, antenna, faults, record
+
+The partition's port skew is 39.4 ps at SS against 47.6 ps, setup +6.8 ps and hold +6.6 ps. At the top the DRC sample of 382 windows has no marker of rule M4.W.3, the electrical check passes the test-enable slew and every port buffer, and the levels check rests on the partition's passed run. The top's setup (-135.2 ps, 1,242 endpoints) and hold on core inputs (-27.6 ps at FF, 266 endpoints) stay open. The worst setup paths now run on the miss links into the refill channels, such as ``g_part[0].u_part/mr_dc_strb[4]`` to ``u_refill.channel_size[1][0]``, with the store links and the write-combining buffer's paths to the AXI write FIFO behind them. The flat timing of both netlists reads setup -129.7 ps and hold -13.3 ps on five endpoints (``signoff/pending``).
+
 Runs
 ----
 
