@@ -24,7 +24,7 @@ Only the data cache's four gates now take the super-low flavour. The instruction
 Partition hold, area and routing
 --------------------------------
 
-The hold margin after routing went from 10 to 12 ps, since S5 read hold at +0.6 ps where the flow read +10.1 ps. Padded with buffers, the extra margin took the partition past its 63% (N11 at 20 ps, 63.7%; N12 at 15 ps, 63.5%; N17 at 12 ps, 63.5%). The repair after routing now pads hold with the kit's delay cells (HB1 to HB4), which the flow otherwise bars with the other small cells, and the repairs after the tree and at global route pad with buffers at 10 ps and not at all. Delay cells in every stage (N19 to N22) crowded global routing, and with buffers after the tree at 10 ps the mouth of the first data cache channel at the row gap still ended one track over after repair (N24 and N25):
+The hold margin after routing went from 10 to 12 ps, since S5 read hold at +0.6 ps where the flow read +10.1 ps. Padded with buffers, the extra margin took the partition past its 63% (N11 at 20 ps, 63.7%; N12 at 15 ps, 63.5%; N17 at 12 ps, 63.5%). The repair after routing now pads hold with the kit's delay cells (HB1 to HB4), which the flow otherwise bars with the other small cells, and the repairs after the tree and at global route pad with buffers at 10 ps and not at all. With delay cells in every stage, two runs of four (N21 and N22) ended with gcell edges over their tracks at global route, and with buffers after the tree at 10 ps the mouth of the first data cache channel at the row gap ended one track over after repair (N24 and N25):
 
 ::
 
