@@ -676,7 +676,17 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - +4.2
      - 0
      - 0
-     - passed in 18.1 min; the flow's layouts equal R1's (same DEF of both levels)
+     - passed in 18.1 min; the flow's layouts equal R1's (same DEF of both levels). An earlier run of the same commit with the whole environment cleared, not only HOME, stopped at the partition's synthesis, because FLOW_HOME was unset; .ci/run now sets it (c2e26a8)
+   * - R0
+     - both
+     - make signoff from a clean clone of 6b2060a, stopped during the partition's sign-off
+     - sign-off
+     - 
+     - 
+     - 
+     - 
+     - 
+     - from an empty build, make signoff had made only the GDS of both levels, without the partition's typical view and the top's bump feed points that the top's run reads; fixed in 4231917, which builds the whole flow first. A CI run of 6b2060a started beside it was stopped too
    * - R1
      - both
      - release 1.0: make signoff (SIGNOFF_FLAGS=--record) from a clean clone of 4231917 with an empty build

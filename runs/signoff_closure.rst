@@ -73,6 +73,43 @@ Release run R1
     SIGNOFF PASS l1c_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF OPEN l1c_top (not signed off): 28 passed; open: mutants, slack; not applicable: frozen, antenna, faults, record
 
+    l1c_top  fail setup/func/SS: -0.13518 ns (at least 0), g_part[0].u_part/mr_dc_strb[4] to u_refill.channel_size[1][0]$_DFFE_PP_/D;
+                  1242 of 43368 endpoints miss, by 70.42 ns in all
+    l1c_top  fail hold/func/FF: -0.027603 ns (at least 0), core2_ls_req_addr[23] to g_part[2].u_part/ls_req_addr[23]; 266 of 43322 endpoints miss
+    l1c_top  PASS  drc   3 of 3 items passed; note: the deck ran on 382 of the die's 1908 windows
+    l1c_part port_skew/func/SS/clk_core 0.039435 ns (at most 0.0476), rf_data_q[55]$_DFF_P_/CLK at 0.34, mean 0.3795; 0 of 1832 port registers over
+    l1c_part drop/VDD 0.48386 % (at most 0.5), 3.39 mV at u_dcache.g_pair[2].u_pair/g_way[0].u_way.u_tag.u_ram
+
+Before and after, in sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - S4 and S5 (N6, T14)
+     - R1 (N26, T18)
+   * - partition port skew at SS
+     - 56.7 ps, 12 registers over
+     - 39.4 ps, none over
+   * - partition setup and hold
+     - +29.3 and +0.6 ps
+     - +6.8 and +6.6 ps
+   * - partition drop
+     - 0.418%
+     - 0.484%
+   * - top setup at SS
+     - -172.4 ps, 610 endpoints, -20.8 ns
+     - -135.2 ps, 1,242 endpoints, -70.4 ns
+   * - top hold at FF on core inputs
+     - -20.8 ps, 289 endpoints
+     - -27.6 ps, 266 endpoints
+   * - top test-enable slew at SS
+     - 0.446 ns on 9 pins
+     - within 0.32 ns
+   * - top DRC rule M4.W.3
+     - 324 markers
+     - none in the same 382 windows
+
 The partition's port skew is 39.4 ps at SS against 47.6 ps, setup +6.8 ps and hold +6.6 ps. At the top the DRC sample of 382 windows has no marker of rule M4.W.3, the electrical check passes the test-enable slew and every port buffer, and the levels check rests on the partition's passed run. The top's setup (-135.2 ps, 1,242 endpoints) and hold on core inputs (-27.6 ps at FF, 266 endpoints) stay open. The worst setup paths now run on the miss links into the refill channels, such as ``g_part[0].u_part/mr_dc_strb[4]`` to ``u_refill.channel_size[1][0]``, with the store links and the write-combining buffer's paths to the AXI write FIFO behind them. The flat timing of both netlists reads setup -129.7 ps and hold -13.3 ps on five endpoints (``signoff/pending``).
 
 Runs
