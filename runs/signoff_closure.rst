@@ -131,7 +131,7 @@ Runs
      - hold margin after routing 20, 15, 12 ps (buffers)
      - 63.7%, 63.5%, 63.4%; N13 failed sign-off's port-buffer check
    * - N14, N15, N16
-     - tag ties in one row, with 120 nm patches, redrawn at the floorplan
+     - tag ties in one row; with 120 nm patches; redrawn at the floorplan together with the port nets held from placement on (so the overflow is not tied to either change alone)
      - M4 still 96 nm; 3,840 router violations; one edge over at global route
    * - N17
      - ties redrawn on the final layout, port nets held from the tree on
