@@ -677,6 +677,16 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 0
      - 0
      - passed in 18.1 min; the flow's layouts equal R1's (same DEF of both levels). An earlier run of the same commit with the whole environment cleared, not only HOME, stopped at the partition's synthesis, because FLOW_HOME was unset; .ci/run now sets it (c2e26a8)
+   * - C6
+     - both
+     - CI from a clean clone of c2e26a8, with only PATH and an empty HOME in the environment
+     - CI
+     - -93.9
+     - -24,733
+     - +4.2
+     - 0
+     - 0
+     - passed in 16.8 min; the top's DEF equals R1's
    * - R0
      - both
      - make signoff from a clean clone of 6b2060a, stopped during the partition's sign-off
