@@ -102,7 +102,7 @@ The buffer writes its oldest entry into the data macro in a cycle whose access s
 Store link and miss requests
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every store, hit or miss, cacheable or not, leaves the select stage on the store link, one a cycle while the partition holds a credit. The partition starts with twelve credits (``STORE_CREDITS``), enough for the three stores that ready holds back for the pipeline and for the round trip through the drop-point registers, so a store stream runs at one a cycle. The top returns a credit when it has written the store into a line register, or for an uncacheable store into its holding register. Each cache has its own miss channel with at most one request in flight, which is a line refill or an uncacheable read. While a fetch miss waits for the credits, the load/store port accepts no new request, so a stream of stores cannot hold the fetch back.
+Every store, hit or miss, cacheable or not, leaves the select stage on the store link, one a cycle while the partition holds a credit. The partition starts with twelve credits (``STORE_CREDITS``), enough for the three stores that ready holds back for the pipeline and for the round trip through the drop-point registers, so a store stream runs at one a cycle. Each store link is registered at the partition's drop point, so a store reaches its intake queue one cycle after it leaves the partition, and the top returns a credit when it has written the store into a line register, or for an uncacheable store into its holding register. Each cache has its own miss channel with at most one request in flight, which is a line refill or an uncacheable read. While a fetch miss waits for the credits, the load/store port accepts no new request, so a stream of stores cannot hold the fetch back.
 
 Sweeps
 ~~~~~~
@@ -142,7 +142,7 @@ An uncacheable store waits in a holding register of its partition, one per parti
 Refill buffer
 ~~~~~~~~~~~~~
 
-The refill buffer assembles each read burst into a line in its macro and sends it over the refill bus, one 64-bit word a cycle, to the requesting cache. The bus is registered at each partition's drop point, so every partition sees the same latency. Each of the eight miss channels has at most one request in flight, and each 128-bit beat takes one entry because the macro has no write mask, so at most 16 of the 64 entries are in use.
+The refill buffer assembles each read burst into a line in its macro and sends it over the refill bus, one 64-bit word a cycle, to the requesting cache. The bus is registered at each partition's drop point, so every partition sees the same latency. Each miss channel is registered there too, on its way in: the partition hands its request to a register beside it, which shows the partition ready only while it is empty, and the refill channel takes the request from that register when the channel is idle. A miss therefore reaches its channel one cycle after the partition sends it. The partition sends the next request on a channel only after the refill of the last one has ended, by which time the channel has taken it, so the register never holds a request back in practice; it holds one only while the channel is still busy. Each of the eight miss channels has at most one request in flight, and each 128-bit beat takes one entry because the macro has no write mask, so at most 16 of the 64 entries are in use.
 
 AXI master
 ~~~~~~~~~~
@@ -315,7 +315,7 @@ Some of the band's registers are held in placement regions, made after the scan 
      - 38 um beside each buffer memory's pin edge, over the memory's height
      - the cells that drive the memory's inputs, which select between its own logic and the March test engine
 
-The selects beside each memory let the engine reach it over a few wide nets rather than over a wire for each of its 256 data bits. The regions only guide placement, and the last stage drops them, because a drop point and a select region or a pair's region overlap and sign-off's placement check would count a member of one lying in the other as misplaced. The store intakes' queues are left to the placer: held under their partitions they crowded the band there and made timing worse, although placed freely a queue can stand far from its partition.
+The selects beside each memory let the engine reach it over a few wide nets rather than over a wire for each of its 256 data bits. The regions only guide placement, and the last stage drops them, because a drop point and a select region or a pair's region overlap and sign-off's placement check would count a member of one lying in the other as misplaced. The store intakes' queues are left to the placer: held under their partitions they crowded the band there and made timing worse, although placed freely a queue can stand far from its partition. The registers of the store links and miss channels (``g_link_drop``) are left to the placer too, which sets each between its partition and the intake queue or refill channel that it feeds; held under their partitions, they drew the west intake queue out over 640 um (run T19).
 
 Each core port pin of the top stands straight above the partition pin that it feeds, on the same layer, and each partition scan chain pin straight below its partition pin. Every core port has one BUFx2 straight below its pin, in five rows of placement sites between the partitions and the north edge. The fabric, message link, error, test, clock and reset pins are on the south edge within the 200 um span at the die's centre, on M5. The band is placed at a density of 0.45 with a site of padding on each side of every cell, to keep global routing out of overflow under the three horizontal signal layers.
 
@@ -643,4 +643,4 @@ Known risks
 RTL freeze
 ----------
 
-The RTL is frozen at commit 8b44c81. The first full pass (both levels routed to GDS and run through the sign-off command, recorded in ``runs/``) called for three RTL changes, all made before the freeze: the drop-point registers on the key link and the sweep controls (a setup miss of 44 ps on the key words to partition 3), one bank of key-word registers for each pair of partitions (1,588 router violations over a buffer memory with a bank for each partition), and a constant select for each seed word of the message link (four bench runs failed on the mutation check's reading of the RTL). The top's setup misses on its core ports in S3 came from its clock tree and the partition's input paths, not from logic depth. Any later RTL change needs a reason from a report, a review or a failing test, and is recorded in ``runs/`` with that reason. One such change followed on the 6:1 outline: the buffer macros' march-test select registers (commit a38de51, see Scan and BIST), for the top's worst setup path in T14 (``signoff_closure.rst``).
+The RTL is frozen at commit 8b44c81. The first full pass (both levels routed to GDS and run through the sign-off command, recorded in ``runs/``) called for three RTL changes, all made before the freeze: the drop-point registers on the key link and the sweep controls (a setup miss of 44 ps on the key words to partition 3), one bank of key-word registers for each pair of partitions (1,588 router violations over a buffer memory with a bank for each partition), and a constant select for each seed word of the message link (four bench runs failed on the mutation check's reading of the RTL). The top's setup misses on its core ports in S3 came from its clock tree and the partition's input paths, not from logic depth. Any later RTL change needs a reason from a report, a review or a failing test, and is recorded in ``runs/`` with that reason. One such change followed on the 6:1 outline: the buffer macros' march-test select registers (commit a38de51, see Scan and BIST), for the top's worst setup path in T14 (``signoff_closure.rst``). A second followed after the release run R1: the register stage on each partition's store link and miss channels at its drop point, which the plan had placed there and the RTL had left out, for the top's setup misses in R1, where 1,093 of the 1,242 failing endpoints lay behind a partition's ``st_valid`` and the worst (-135.2 ps) behind a miss channel (finding L5 of the design review; the runs record *Closing the sign-off misses of S4 and S5*, section *Drop-point registers on the links*).

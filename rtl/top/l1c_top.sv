@@ -197,6 +197,19 @@ module l1c_top
   logic [63:0] part_ls_rsp_data [PARTS];
   logic [1:0] part_ls_rsp_status [PARTS];
 
+  // miss channels and store links as the partitions drive them, ahead of the drop-point registers
+  logic [2*PARTS-1:0] sent_mr_valid;
+  logic [2*PARTS-1:0] sent_mr_ready;
+  logic [29*2*PARTS-1:0] sent_mr_addr;
+  logic [2*PARTS-1:0] sent_mr_uncached;
+  logic [8*2*PARTS-1:0] sent_mr_strb;
+  logic [PARTS-1:0] sent_st_valid;
+  logic [29*PARTS-1:0] sent_st_addr;
+  logic [64*PARTS-1:0] sent_st_data;
+  logic [8*PARTS-1:0] sent_st_strb;
+  logic [PARTS-1:0] sent_st_uncached;
+
+  // the same links behind the drop-point registers, as the refill buffer and the write-combining buffer take them
   logic [2*PARTS-1:0] mr_valid;
   logic [2*PARTS-1:0] mr_ready;
   logic [29*2*PARTS-1:0] mr_addr;
@@ -294,13 +307,13 @@ module l1c_top
 
   // partitions
   for (genvar p = 0; p < PARTS; p++) begin : g_part
-    logic [31:3] part_mr_ic_addr;
-    logic [31:3] part_mr_dc_addr;
-    logic [31:3] part_st_addr;
+    logic [31:3] fetch_miss_addr;
+    logic [31:3] data_miss_addr;
+    logic [31:3] store_addr;
 
-    assign mr_addr[29*(2*p) +: 29] = part_mr_ic_addr;
-    assign mr_addr[29*(2*p+1) +: 29] = part_mr_dc_addr;
-    assign st_addr[29*p +: 29] = part_st_addr;
+    assign sent_mr_addr[29*(2*p) +: 29] = fetch_miss_addr;
+    assign sent_mr_addr[29*(2*p+1) +: 29] = data_miss_addr;
+    assign sent_st_addr[29*p +: 29] = store_addr;
 
     l1c_part u_part (
       .clk_core(clk_core),
@@ -321,28 +334,28 @@ module l1c_top
       .ls_rsp_valid(part_ls_rsp_valid[p]),
       .ls_rsp_data(part_ls_rsp_data[p]),
       .ls_rsp_status(part_ls_rsp_status[p]),
-      .mr_ic_valid(mr_valid[2*p]),
-      .mr_ic_ready(mr_ready[2*p]),
-      .mr_ic_addr(part_mr_ic_addr),
-      .mr_ic_uncached(mr_uncached[2*p]),
-      .mr_ic_strb(mr_strb[8*(2*p) +: 8]),
-      .mr_dc_valid(mr_valid[2*p+1]),
-      .mr_dc_ready(mr_ready[2*p+1]),
-      .mr_dc_addr(part_mr_dc_addr),
-      .mr_dc_uncached(mr_uncached[2*p+1]),
-      .mr_dc_strb(mr_strb[8*(2*p+1) +: 8]),
+      .mr_ic_valid(sent_mr_valid[2*p]),
+      .mr_ic_ready(sent_mr_ready[2*p]),
+      .mr_ic_addr(fetch_miss_addr),
+      .mr_ic_uncached(sent_mr_uncached[2*p]),
+      .mr_ic_strb(sent_mr_strb[8*(2*p) +: 8]),
+      .mr_dc_valid(sent_mr_valid[2*p+1]),
+      .mr_dc_ready(sent_mr_ready[2*p+1]),
+      .mr_dc_addr(data_miss_addr),
+      .mr_dc_uncached(sent_mr_uncached[2*p+1]),
+      .mr_dc_strb(sent_mr_strb[8*(2*p+1) +: 8]),
       .rf_valid(rf_valid[p]),
       .rf_cache(rf_cache[p]),
       .rf_word(rf_word[2*p +: 2]),
       .rf_last(rf_last[p]),
       .rf_error(rf_error[p]),
       .rf_data(rf_data[64*p +: 64]),
-      .st_valid(st_valid[p]),
+      .st_valid(sent_st_valid[p]),
       .st_credit(st_credit[p]),
-      .st_addr(part_st_addr),
-      .st_data(st_data[64*p +: 64]),
-      .st_strb(st_strb[8*p +: 8]),
-      .st_uncached(st_uncached[p]),
+      .st_addr(store_addr),
+      .st_data(sent_st_data[64*p +: 64]),
+      .st_strb(sent_st_strb[8*p +: 8]),
+      .st_uncached(sent_st_uncached[p]),
       .key_valid(key_valid[p]),
       .key_index(key_index[4*(p/2) +: 4]),
       .key_data(key_data[KEY_BITS*(p/2) +: KEY_BITS]),
@@ -451,6 +464,81 @@ module l1c_top
         ctl_sweep_cache[2*p +: 2] <= renewal_sweep_cache[2*p +: 2];
         ctl_lock_en[2*p +: 2] <= renewal_lock_en[2*p +: 2];
       end
+    end
+  end
+
+  // store link and miss channel drop registers
+  // Each partition's store link and its two miss channels are registered beside it, so no path from a
+  // partition crosses the band to a store intake or a refill channel in one cycle. A store reaches its
+  // intake queue one cycle later, and the credit that it returns comes back one cycle later; the twelve
+  // credits cover that round trip. A miss request waits in its register until its refill channel takes it.
+  // The partition sees ready from that register, and the register is empty whenever ready is high, so no
+  // request is lost; a partition sends the next request on a channel only after the refill of the last
+  // one, which the channel took before it began.
+  for (genvar p = 0; p < PARTS; p++) begin : g_link_drop
+    logic store_valid;
+    logic [28:0] store_addr;
+    logic [63:0] store_data;
+    logic [7:0] store_strb;
+    logic store_uncached;
+
+    always_ff @(posedge clk_core) begin
+      if (!core_rst_n) begin
+        store_valid <= 1'b0;
+      end else begin
+        store_valid <= sent_st_valid[p];
+      end
+    end
+
+    always_ff @(posedge clk_core) begin
+      store_addr <= sent_st_addr[29*p +: 29];
+      store_data <= sent_st_data[64*p +: 64];
+      store_strb <= sent_st_strb[8*p +: 8];
+      store_uncached <= sent_st_uncached[p];
+    end
+
+    assign st_valid[p] = store_valid;
+    assign st_addr[29*p +: 29] = store_addr;
+    assign st_data[64*p +: 64] = store_data;
+    assign st_strb[8*p +: 8] = store_strb;
+    assign st_uncached[p] = store_uncached;
+
+    for (genvar k = 0; k < 2; k++) begin : g_channel
+      localparam int C = 2 * p + k;
+      logic miss_valid;
+      logic miss_ready;
+      logic [28:0] miss_addr;
+      logic miss_uncached;
+      logic [7:0] miss_strb;
+      logic taken;
+      logic held;
+
+      assign taken = sent_mr_valid[C] & miss_ready;
+      assign held = miss_valid & ~mr_ready[C];
+
+      always_ff @(posedge clk_core) begin
+        if (!core_rst_n) begin
+          miss_valid <= 1'b0;
+          miss_ready <= 1'b0;
+        end else begin
+          miss_valid <= held | taken;
+          miss_ready <= ~(held | taken);
+        end
+      end
+
+      always_ff @(posedge clk_core) begin
+        if (taken) begin
+          miss_addr <= sent_mr_addr[29*C +: 29];
+          miss_uncached <= sent_mr_uncached[C];
+          miss_strb <= sent_mr_strb[8*C +: 8];
+        end
+      end
+
+      assign sent_mr_ready[C] = miss_ready;
+      assign mr_valid[C] = miss_valid;
+      assign mr_addr[29*C +: 29] = miss_addr;
+      assign mr_uncached[C] = miss_uncached;
+      assign mr_strb[8*C +: 8] = miss_strb;
     end
   end
 
