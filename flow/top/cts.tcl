@@ -56,7 +56,7 @@ foreach inst [$block getInsts] {
 # The tree builder builds the band's tree from the clock port, with the partitions taken off the clock.
 # The partitions' clock pins then hang from a balanced spine of their own, laid out here just below the
 # partitions: a root midway between the two middle partition pins, fed from the port, a node midway
-# between each pair of pins, reached over a repeater, and a tap under each pin. The band's tree waits
+# between each pair of pins, reached over a run of repeaters, and a run on to a tap under each pin. The band's tree waits
 # behind a chain of buffers at its root until its registers arrive, on average at the slow corner, with
 # the partitions' core port registers, whose mean arrival behind the pin comes from the partition's views.
 # A band one stage ahead (run T9) gave the inputs more hold to pad at the fast corner, and a core input
@@ -96,6 +96,11 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4f_ASAP7_75t_R
 set band_roots [lmap iterm [$core_net getITerms] {$iterm getInst}]
 
 # partition spine
+# Every segment of the spine is a repeater driving at most 45 um of wire, so its delay is set by
+# cells, as the band's tree is, and scales with them from the slow to the fast corner. Driven over
+# 133 um a stage, the spine's wires took the partitions' pins 0.615 times as long at FF as at SS, against
+# 0.548 for the band's registers, and the core inputs missed hold at FF by 27.6 ps in sign-off (run R1).
+set spine_segment [expr {45.0 * $dbu}]
 set port_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set part_bottom [$core_box yMax]
@@ -107,20 +112,27 @@ set pin_x [lmap iterm $part_pins {lindex [$iterm getAvgXY] 1}]
 set root_x [expr {([lindex $pin_x 1] + [lindex $pin_x 2]) / 2}]
 set spine_root [clock_buffer clock_spine_root BUFx12f_ASAP7_75t_R $root_x $spine_y]
 [$spine_root findITerm A] connect $core_net
+# a run of repeaters from x0 to x1, evenly spaced, the last one at x1; returns the last
+proc spine_run {name driver x0 x1 y segment} {
+    set stages [expr {max(1, int(ceil(abs($x1 - $x0) / $segment)))}]
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+        set x [expr {$x0 + ($x1 - $x0) * $stage / double($stages)}]
+        set buffer [clock_buffer ${name}_$stage BUFx12f_ASAP7_75t_R $x $y]
+        [$buffer findITerm A] connect [output_net $driver]
+        set driver $buffer
+    }
+    return $driver
+}
 set taps {}
 foreach pair {0 1} name {west east} {
     set first [lindex $pin_x [expr {2 * $pair}]]
     set second [lindex $pin_x [expr {2 * $pair + 1}]]
     set node_x [expr {($first + $second) / 2}]
-    set repeater [clock_buffer clock_spine_${name}_repeater BUFx12f_ASAP7_75t_R [expr {($root_x + $node_x) / 2}] $spine_y]
-    [$repeater findITerm A] connect [output_net $spine_root]
-    set node [clock_buffer clock_spine_$name BUFx12f_ASAP7_75t_R $node_x $spine_y]
-    [$node findITerm A] connect [output_net $repeater]
+    set node [spine_run clock_spine_$name $spine_root $root_x $node_x $spine_y $spine_segment]
     foreach index [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
         set iterm [lindex $part_pins $index]
-        set tap [clock_buffer clock_partition_tap_$index BUFx12f_ASAP7_75t_R [lindex $pin_x $index] \
-            [expr {$spine_y + round(2.0 * $dbu)}]]
-        [$tap findITerm A] connect [output_net $node]
+        set tap [spine_run clock_partition_tap_$index $node $node_x [lindex $pin_x $index] \
+            [expr {$spine_y + round(2.0 * $dbu)}] $spine_segment]
         $iterm connect [output_net $tap]
         lappend taps $tap
     }
@@ -146,12 +158,18 @@ set band_pins [get_pins -of_objects [get_cells -filter "ref_name != l1c_part" [a
 set part_clock_pins [get_pins -hierarchical */clk_core]
 set head_x [lindex [[lindex $band_roots 0] getLocation] 0]
 set head_y [lindex [[lindex $band_roots 0] getLocation] 1]
+# The routed band's tree comes out faster than this estimate and the spine a little slower, so on extracted
+# wires the partitions' port registers stood 37 to 42 ps later against the band's mean than they did here
+# (runs T18 and T20: +10 to +47 ps and +14 to +56 ps), which cost the core inputs hold. Aligned 40 ps further
+# on, the core outputs took hold buffers instead and missed setup by 61 ps (run T24), so the loop stops 20 ps
+# further on than at alignment, once the partitions are at least 8 ps ahead of the band here.
+set aim [expr {12.0 - 20.0}]
 set delays {}
 for {set stage 0} {$stage < 40} {incr stage} {
     set band [mean_arrival $band_pins]
     set part [expr {[mean_arrival $part_clock_pins] + $part_latency}]
     puts [format "cts: alignment stage %d band %.1f partitions %.1f ps" $stage $band $part]
-    if {$part - $band < 12.0} break
+    if {$part - $band < $aim} break
     set delay [clock_buffer clock_band_delay_$stage BUFx4f_ASAP7_75t_R [expr {$head_x - ($stage + 1) * 2 * $dbu}] $head_y]
     foreach root $band_roots {
         [$root findITerm A] disconnect

@@ -153,6 +153,11 @@ source flow/scan_swap.tcl
 # drop-point regions
 # Each partition's key and control registers stand in the band right under it, and each pair's key words
 # under the channel between its two partitions, so that the wires from them into the partitions stay short.
+# The registers of the store links and miss channels are left to the placer. Held under the partitions, they
+# drew the west intake queue out over 640 um, and its head paths missed by 341 ps at global route (run T19).
+# Held midway between a partition's pins and the write-combining buffer's memory, for partitions 0 to 3, 0 to
+# 2 or 0 alone, they changed the band's placement, and other paths of the band missed by up to 182 ps (runs
+# T22 and T23), or the repair after routing left 13 router violations (run T26).
 # The regions are made after the scan swap, which replaces the flops that they hold.
 set parts {}
 foreach index {0 1 2 3} {
