@@ -198,6 +198,39 @@ foreach {clock_pin register_pin} $memories {
     $buffer setPlacementStatus PLACED
 }
 
+# useful skew for partition 0's store link registers
+# Their inputs come over the longest wire of the top, from partition 0's pins at the band's west end to
+# beside its intake queue near the east memory, while their outputs reach the queue over a few microns:
+# -61.7 ps in and +186.7 ps out in run T25. Three stages on their leaf clock move that slack across.
+set skewed {}
+foreach inst [$block getInsts] {
+    if {[string match {g_link_drop\[0\].store_*} [string map {\\ {}} [$inst getName]]] && [[$inst getMaster] isSequential]} {
+        set clock_pin [$inst findITerm CLK]
+        dict lappend skewed [[$clock_pin getNet] getName] $clock_pin
+    }
+}
+if {[dict size $skewed] == 0} {
+    error "cts: no store link registers of partition 0 found"
+}
+set chain_count 0
+dict for {net_name pins} $skewed {
+    set leaf_net [$block findNet $net_name]
+    set leaf_master [[[$leaf_net getFirstOutput] getInst] getMaster]
+    set location [[[lindex $pins 0] getInst] getLocation]
+    set driver_net $leaf_net
+    foreach stage {0 1 2} master [list BUFx4f_ASAP7_75t_R BUFx4f_ASAP7_75t_R [$leaf_master getName]] {
+        set buffer [clock_buffer clock_store_skew_${chain_count}_$stage $master {*}$location]
+        [$buffer findITerm A] connect $driver_net
+        set driver_net [output_net $buffer]
+    }
+    foreach pin $pins {
+        $pin disconnect
+        $pin connect $driver_net
+    }
+    incr chain_count
+}
+puts "cts: [llength [concat {*}[dict values $skewed]]] store link registers of partition 0 behind $chain_count skew chains"
+
 # timing repair with the port budgets at the built tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

@@ -131,6 +131,72 @@ puts "eco: worst hold slack [format %.1f $hold_worst] ps"
 if {$hold_worst < 0} {
     repair_timing -hold -allow_setup_violations -hold_margin 5
 }
+# slew on the routed wires, net by net
+# Nets whose pins exceed the slew limit on the routed wires (21 pins in the sign-off run S8, up to 0.62 ns
+# against 0.32 ns, on the intake queues' line gate enables and the logic near them) are repaired alone, with
+# every other net held, for the reason given above for the test-control trees.
+report_check_types -max_slew -violators > $out/6_final.slew_before.txt
+set slew_file [open $out/6_final.slew_before.txt]
+set slew_text [read $slew_file]
+close $slew_file
+set slew_nets {}
+foreach line [split $slew_text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+        continue
+    }
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+    if {[llength $pin] != 1} {
+        error "eco: slew report names $pin_name, which is no pin"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] == 1} {
+        dict set slew_nets [[sta::sta_to_db_net $net] getName] 1
+    }
+}
+if {[string match *VIOLATED* $slew_text] && [dict size $slew_nets] == 0} {
+    error "eco: the slew report lists violations, and none was read"
+}
+set held {}
+foreach net [$block getNets] {
+    if {![dict exists $slew_nets [$net getName]] && ![$net isDoNotTouch] && [$net getSigType] ni {POWER GROUND}} {
+        lappend held $net
+    }
+}
+puts "eco: [dict size $slew_nets] nets over the slew limit, [llength $held] nets held"
+if {[dict size $slew_nets]} {
+    set before_slew [net_pins $block]
+    foreach net $held {
+        $net setDoNotTouch 1
+    }
+    repair_design -slew_margin 10 -cap_margin 10
+    foreach net $held {
+        $net setDoNotTouch 0
+    }
+    # The buffers that this repair adds are sized for slew, not for time: on a March test data net to the
+    # west buffer memory they cost 300 ps of setup (run T28). Setup is repaired on the nets that the slew
+    # repair made or changed, with every other net held.
+    set slew_touched {}
+    dict for {name pins} [net_pins $block] {
+        if {![dict exists $before_slew $name] || [dict get $before_slew $name] ne $pins} {
+            dict set slew_touched $name 1
+        }
+    }
+    set held {}
+    foreach net [$block getNets] {
+        if {![dict exists $slew_touched [$net getName]] && ![$net isDoNotTouch] && [$net getSigType] ni {POWER GROUND}} {
+            lappend held $net
+        }
+    }
+    puts "eco: setup repair on [dict size $slew_touched] nets of the slew repair, [llength $held] nets held"
+    foreach net $held {
+        $net setDoNotTouch 1
+    }
+    repair_timing -setup -skip_pin_swap
+    foreach net $held {
+        $net setDoNotTouch 0
+    }
+}
+
 detailed_placement
 check_placement
 
