@@ -315,7 +315,7 @@ Some of the band's registers are held in placement regions, made after the scan 
      - 38 um beside each buffer memory's pin edge, over the memory's height
      - the cells that drive the memory's inputs, which select between its own logic and the March test engine
 
-The selects beside each memory let the engine reach it over a few wide nets rather than over a wire for each of its 256 data bits. The regions only guide placement, and the last stage drops them, because a drop point and a select region or a pair's region overlap and sign-off's placement check would count a member of one lying in the other as misplaced. The store intakes' queues are left to the placer: held under their partitions they crowded the band there and made timing worse, although placed freely a queue can stand far from its partition. The registers of the store links and miss channels (``g_link_drop``) are left to the placer too, which sets each between its partition and the intake queue or refill channel that it feeds; held under their partitions, they drew the west intake queue out over 640 um (run T19).
+The selects beside each memory let the engine reach it over a few wide nets rather than over a wire for each of its 256 data bits. The regions only guide placement, and the last stage drops them, because a drop point and a select region or a pair's region overlap and sign-off's placement check would count a member of one lying in the other as misplaced. The store intakes' queues are left to the placer: held under their partitions they crowded the band there and made timing worse, although placed freely a queue can stand far from its partition. The registers of the store links and miss channels (``g_link_drop``) are left to the placer too. Held under their partitions, they drew the west intake queue out over 640 um (run T19); held midway between a partition's pins and the write-combining buffer's memory, they disturbed the band's placement (runs T22, T23 and T26). Left free, partition 0's store link registers stand beside its intake queue, and the wire from its pins is the longest path of the top (run T25).
 
 Each core port pin of the top stands straight above the partition pin that it feeds, on the same layer, and each partition scan chain pin straight below its partition pin. Every core port has one BUFx2 straight below its pin, in five rows of placement sites between the partitions and the north edge. The fabric, message link, error, test, clock and reset pins are on the south edge within the 200 um span at the die's centre, on M5. The band is placed at a density of 0.45 with a site of padding on each side of every cell, to keep global routing out of overflow under the three horizontal signal layers.
 
@@ -340,9 +340,11 @@ Top
 
 The tree builder builds the band's tree from ``clk_core`` with the partitions taken off the clock, with a skew target of 25 ps on BUFx4f, BUFx6f and BUFx12f cells, balanced for the wire values of M5 and routed on M4 to M7. Clock routes down to M2 had let the skew grow from 25 to over 150 ps at global route.
 
-The four partition clock pins hang from a balanced spine of their own, laid out by the tree script from the port. Its root is a BUFx12f midway between the clock pins of partitions 1 and 2, 6 um below the partitions. A repeater midway to each side feeds a node midway between the pins of partitions 0 and 1, or 2 and 3, and each node feeds one tap under each of its two pins. Every stage is a BUFx12f, and the pins are evenly spaced, so the four paths are alike.
+The four partition clock pins hang from a balanced spine of their own, laid out by the tree script from the port. Its root is a BUFx12f midway between the clock pins of partitions 1 and 2, 6 um below the partitions. A run of repeaters to each side reaches a node midway between the pins of partitions 0 and 1, or 2 and 3, and from each node a run of repeaters reaches a tap under each of its two pins. Every stage is a BUFx12f that drives at most 45 um of wire, so the spine's delay is set by its cells, as the band's tree is, and scales with them from the slow to the fast corner: its arrival at a partition pin at FF is 0.56 of that at SS, as for the band's registers (run T24). With a repeater every 133 um, the wire set the spine's delay and the ratio was 0.615 against the band's 0.548 (release run R1), which left the partitions late at FF and the core inputs short of hold there. The pins are evenly spaced, so the four paths are alike.
 
-A chain of buffers at the root of the band's tree aligns the band with the partitions. The script adds one BUFx4f at a time between the clock port and the band's tree, and after each it estimates the mean clock arrival at the band's registers and at the partitions' core port registers, which is the arrival at a partition pin plus the mean from the partition's slow view. It stops when the partitions are less than 12 ps, half a stage, later than the band at the slow corner. Stopping one stage early instead (run T9) left the core inputs more hold to pad at the fast corner, and one then missed setup behind five hold buffers. A laid-out binary trunk along the band was tried first (run T1). It split at the die's centre, where most of the band's logic lies, so paths across the centre shared only the root, and the derates of about 650 ps of unshared clock path left the write-combining buffer's control 193 ps short.
+A chain of buffers at the root of the band's tree aligns the band with the partitions. The script adds one BUFx4f at a time between the clock port and the band's tree, and after each it estimates the mean clock arrival at the band's registers and at the partitions' core port registers, which is the arrival at a partition pin plus the mean from the partition's slow view. It stops once the partitions are at least 8 ps ahead of the band at the slow corner in this estimate. On extracted wires the band's tree comes out faster than estimated and the spine a little slower, which put the partitions' port registers 37 to 42 ps later against the band than the estimate (runs T18 and T20); the stopping point allows for half of that. Aligned to the estimate, the core inputs missed hold at FF; aligned 40 ps further on, the core outputs took hold buffers and missed setup by 61 ps (run T24). Stopping one stage early instead (run T9) left the core inputs more hold to pad at the fast corner, and one then missed setup behind five hold buffers. A laid-out binary trunk along the band was tried first (run T1). It split at the die's centre, where most of the band's logic lies, so paths across the centre shared only the root, and the derates of about 650 ps of unshared clock path left the write-combining buffer's control 193 ps short.
+
+Partition 0's store link registers (``g_link_drop[0].store_*``) take their clock through three more buffers on each of their leaf nets, about 70 ps at SS. The placer sets them beside partition 0's intake queue near the east memory, so their inputs come over the longest wire of the top from partition 0's pins, while their outputs reach the queue over a few microns; without the skew their inputs missed setup by 61.7 ps with 186.7 ps to spare at their outputs (run T25).
 
 The buffer memories' clock pins are taken off the tree and each gets a buffer of its own, of the same cell as the nearest register's leaf buffer and fed from its input, beside it. Hung on the leaf itself, a memory slowed that leaf's edges to 71 ps at the typical corner.
 
@@ -402,8 +404,8 @@ Timing is closed at SS with 30 ps setup and 10 ps hold uncertainty and 5% OCV, 1
      - 6.97 ns
      - 10 - 3.0 - 0.030, with 3.0 ns of external delay
    * - band against the partitions' core port registers
-     - within 12 ps, the band not later
-     - half a stage of the alignment chain, at SS
+     - the partitions at least 8 ps ahead in the tree step's estimate
+     - half a stage of the alignment chain at SS, less 20 ps for the estimate's error against extracted wires
 
 The partition's 450 ps stands in its own constraints only. The top holds its core ports to the specification's 380 ps and times each path from its port, through its port buffer and the partition's view, to the partition's register. The 70 ps are the part of that path that the partition's own run cannot see. The partition's views carry no drivers, because the top times the partition's pins behind its own cells. The setup slack of each level is read from the sign-off runs listed in the README.
 
