@@ -142,7 +142,7 @@ An uncacheable store waits in a holding register of its partition, one per parti
 Refill buffer
 ~~~~~~~~~~~~~
 
-The refill buffer assembles each read burst into a line in its macro and sends it over the refill bus, one 64-bit word a cycle, to the requesting cache. The bus is registered at each partition's drop point, so every partition sees the same latency. Each miss channel is registered there too, on its way in: the partition hands its request to a register beside it, which shows the partition ready only while it is empty, and the refill channel takes the request from that register when the channel is idle. A miss therefore reaches its channel one cycle after the partition sends it. The partition sends the next request on a channel only after the refill of the last one has ended, by which time the channel has taken it, so the register never holds a request back in practice; it holds one only while the channel is still busy. Each of the eight miss channels has at most one request in flight, and each 128-bit beat takes one entry because the macro has no write mask, so at most 16 of the 64 entries are in use.
+The refill buffer assembles each read burst into a line in its macro and sends it over the refill bus, one 64-bit word a cycle, to the requesting cache. The bus is registered at each partition's drop point, so every partition sees the same latency. Each miss channel is registered there too, on its way in: the partition hands its request to a register beside it, which shows the partition ready only while it is empty, and the refill channel takes the request from that register when the channel is idle. A miss therefore reaches its channel one cycle after the partition sends it. The register would hold a request while its channel is still busy, but no input sequence reaches that case. A channel is ready again two cycles after its last delivery, while the partition sends its next request on the channel at least seven cycles after that delivery, once the replayed request has missed again. Each of the eight miss channels has at most one request in flight, and each 128-bit beat takes one entry because the macro has no write mask, so at most 16 of the 64 entries are in use.
 
 AXI master
 ~~~~~~~~~~
@@ -340,7 +340,7 @@ Top
 
 The tree builder builds the band's tree from ``clk_core`` with the partitions taken off the clock, with a skew target of 25 ps on BUFx4f, BUFx6f and BUFx12f cells, balanced for the wire values of M5 and routed on M4 to M7. Clock routes down to M2 had let the skew grow from 25 to over 150 ps at global route.
 
-The four partition clock pins hang from a balanced spine of their own, laid out by the tree script from the port. Its root is a BUFx12f midway between the clock pins of partitions 1 and 2, 6 um below the partitions. A run of repeaters to each side reaches a node midway between the pins of partitions 0 and 1, or 2 and 3, and from each node a run of repeaters reaches a tap under each of its two pins. Every stage is a BUFx12f that drives at most 45 um of wire, so the spine's delay is set by its cells, as the band's tree is, and scales with them from the slow to the fast corner: its arrival at a partition pin at FF is 0.56 of that at SS, as for the band's registers (run T24). With a repeater every 133 um, the wire set the spine's delay and the ratio was 0.615 against the band's 0.548 (release run R1), which left the partitions late at FF and the core inputs short of hold there. The pins are evenly spaced, so the four paths are alike.
+The four partition clock pins hang from a balanced spine of their own, laid out by the tree script from the port. Its root is a BUFx12f midway between the clock pins of partitions 1 and 2, 6 um below the partitions. A run of repeaters to each side reaches a node midway between the pins of partitions 0 and 1, or 2 and 3, and from each node a run of repeaters reaches a tap under each of its two pins. Every stage is a BUFx12f that drives at most 45 um of wire, so the spine's delay is set by its cells, as the band's tree is, and scales with them from the slow to the fast corner: its arrival at a partition pin at FF is 0.56 of that at SS, against 0.54 for the band's registers (run T24). With a repeater every 133 um, the wire set the spine's delay and the ratio was 0.615 against the band's 0.548 (release run R1), which left the partitions late at FF and the core inputs short of hold there. The pins are evenly spaced, so the four paths are alike.
 
 A chain of buffers at the root of the band's tree aligns the band with the partitions. The script adds one BUFx4f at a time between the clock port and the band's tree, and after each it estimates the mean clock arrival at the band's registers and at the partitions' core port registers, which is the arrival at a partition pin plus the mean from the partition's slow view. It stops once the partitions are at least 8 ps ahead of the band at the slow corner in this estimate. On extracted wires the band's tree comes out faster than estimated and the spine a little slower, which put the partitions' port registers 37 to 42 ps later against the band than the estimate (runs T18 and T20); the stopping point allows for half of that. Aligned to the estimate, the core inputs missed hold at FF; aligned 40 ps further on, the core outputs took hold buffers and missed setup by 61 ps (run T24). Stopping one stage early instead (run T9) left the core inputs more hold to pad at the fast corner, and one then missed setup behind five hold buffers. A laid-out binary trunk along the band was tried first (run T1). It split at the die's centre, where most of the band's logic lies, so paths across the centre shared only the root, and the derates of about 650 ps of unshared clock path left the write-combining buffer's control 193 ps short.
 

@@ -687,6 +687,166 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 0
      - 0
      - passed in 16.8 min; the top's DEF equals R1's
+   * - M7
+     - top
+     - the sign-off command's mutants check on f2057cb (link registers)
+     - function
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 25 of 30 caught, 1 proved equivalent; the same five survivors as M6
+   * - MC1
+     - both
+     - make model on f2057cb
+     - model check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - memory side 14,448,900 states and data cache pipeline 671,037 states, no error; each of the 16 switched-off rules fails with its expected message
+   * - T19
+     - top
+     - f2057cb, link registers held under the partitions
+     - global route (stopped)
+     - -341.5 at global route
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - the west intake queue drawn out over 640 um
+   * - T20
+     - top
+     - scratch, link registers to the placer, spine with a repeater every 45 um
+     - GDS
+     - -69.4
+     - -2,008
+     - -12.6
+     - 0
+     - 0
+     - partition 0's store link registers 590 um from its pins
+   * - T21
+     - top
+     - scratch, link registers locked midway for the second placement, band aligned 40 ps on
+     - GDS
+     - -166.6
+     - -21,523
+     - +5.6
+     - 0
+     - 0
+     - the placer moved the locked registers all the same
+   * - T22
+     - top
+     - scratch, store link regions midway for partitions 0 to 3, band aligned 40 ps on
+     - GDS
+     - -182.0
+     - -6,616
+     - -18.1
+     - 0
+     - 0
+     - other paths of the band lengthened
+   * - T23
+     - top
+     - scratch, store link regions midway for partitions 0 to 2
+     - GDS
+     - -171.2
+     - -23,548
+     - -22.9
+     - 0
+     - 0
+     - AXI master paths from axi_awready
+   * - T24
+     - top
+     - scratch, T20's placement, band aligned 40 ps on
+     - GDS
+     - -61.4
+     - -8,341
+     - -7.8
+     - 0
+     - 0
+     - core outputs behind up to six hold buffers each
+   * - T25
+     - top
+     - a863c65, band aligned 20 ps on
+     - GDS
+     - -61.7
+     - -700
+     - -16.8
+     - 0
+     - 0
+     - the layout of S8
+   * - S8
+     - top
+     - sign-off of T25, slack, electrical and clocks (clocks stopped unfinished, superseded by S9)
+     - timing
+     - -82.6
+     - -950
+     - -30.6
+     - 
+     - 
+     - 21 pins over the slew limit
+   * - T26
+     - top
+     - scratch, store link region for partition 0 alone
+     - repair after routing (stopped)
+     - 
+     - 
+     - 
+     - 0
+     - 13
+     - router violations in the repair after routing
+   * - T27
+     - top
+     - scratch, T25 with useful skew on partition 0's store link registers
+     - GDS
+     - -28.7
+     - -162
+     - -5.0
+     - 0
+     - 0
+     - 
+   * - T28
+     - top
+     - scratch, T27 with the slew repair after routing
+     - GDS
+     - -158.8
+     - -547
+     - -4.4
+     - 0
+     - 0
+     - the slew repair's buffers on the March test data to the west memory
+   * - T29
+     - top
+     - scratch, T28 with a slew repair of the whole top at global route
+     - detailed route (stopped)
+     - 
+     - 
+     - 
+     - 
+     - 38,934 at iteration 3
+     - 40,663 cells resized at global route
+   * - T30
+     - top
+     - 80b3a71, setup repaired on the slew repair's nets
+     - GDS
+     - -46.5
+     - -202
+     - -4.3
+     - 0
+     - 0
+     - the layout of S9; the release run rebuilds it
+   * - S9
+     - top
+     - sign-off of T30, slack, electrical and clocks (clocks stopped unfinished, since the release run judges it)
+     - timing
+     - -46.0
+     - -271
+     - -11.7
+     - 
+     - 
+     - electrical passes; setup on 37 endpoints, hold on 9 at FF
    * - R0
      - both
      - make signoff from a clean clone of 6b2060a, stopped during the partition's sign-off

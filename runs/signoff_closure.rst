@@ -112,6 +112,94 @@ Before and after, in sign-off:
 
 The partition's port skew is 39.4 ps at SS against 47.6 ps, setup +6.8 ps and hold +6.6 ps. At the top the DRC sample of 382 windows has no marker of rule M4.W.3, the electrical check passes the test-enable slew and every port buffer, and the levels check rests on the partition's passed run. The top's setup (-135.2 ps, 1,242 endpoints) and hold on core inputs (-27.6 ps at FF, 266 endpoints) stay open. The worst setup paths now run on the miss links into the refill channels, such as ``g_part[0].u_part/mr_dc_strb[4]`` to ``u_refill.channel_size[1][0]``, with the store links and the write-combining buffer's paths to the AXI write FIFO behind them. The flat timing of both netlists reads setup -129.7 ps and hold -13.3 ps on five endpoints (``signoff/pending``).
 
+Drop-point registers on the links
+---------------------------------
+
+In R1, 1,225 of the top's 1,242 setup misses in sign-off lay behind a partition's store link or a miss channel, which crossed the band from the partition's pins to an intake queue or a refill channel in one cycle:
+
+::
+
+    1093  -124.5 ps  st_valid     -> intake queues      110   -97.7 ps  st_data    -> intake queues
+      10   -92.1 ps  mr_dc_valid  -> refill channels      5  -135.2 ps  mr_dc_strb -> refill channels
+       5   -81.3 ps  mr_ic_valid  -> refill channels      2    -6.3 ps  st_strb    -> intake queues
+       6   -22.5 ps  write-combining buffer -> AXI write FIFO; 11 endpoints inside the band       (R1, SS)
+
+The plan puts a register stage at each partition's drop point on these links, and the RTL had it only on the key link and the sweep and lock controls. Each partition's store link and its two miss channels now pass through registers of their own (commit f2057cb, ``g_link_drop``). A store reaches its intake queue a cycle later, within the twelve credits' round trip, and a miss request waits in its register until its refill channel takes it. The bench's twelve runs pass with the same figures (``wcb_store_intake_per_kcycle`` 1000, hit latency 4), the top's mutants check catches 25 of 30 with the same five survivors as M6 (M7), and both Murphi models pass as they stand, with every switched-off rule failing as expected (MC1).
+
+Where the registers stand decided the runs that followed (setup at SS in the flow):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - the link registers
+     - result
+   * - T19
+     - held under each partition
+     - stopped at global route: the west intake queue drawn out over 640 um, its head paths at -341.5 ps
+   * - T20
+     - left to the placer
+     - -69.4 ps, -2.0 ns in all, about 90 endpoints; partition 0's store registers beside its queue, 590 um from its pins (-64.8 ps)
+   * - T21
+     - set midway between driver and loads after global placement and locked for the second placement, which moved them all the same
+     - -166.6 ps, -21.5 ns
+   * - T22, T23
+     - regions midway between each partition's store pins and the write-combining buffer's memory, for partitions 0 to 3 and 0 to 2
+     - -182.0 and -171.2 ps, on other paths of the band that the changed placement lengthened
+   * - T26
+     - such a region for partition 0 alone
+     - stopped: 13 router violations in the repair after routing
+
+The registers are left to the placer. Partition 0's store registers stand beside its intake queue, where their outputs reach the queue over a few microns and their inputs come over the top's longest wire (-61.7 ps in, +186.7 ps out in T25). Three buffers on their leaf clock, about 70 ps, move that slack across (T27: the flow's setup from -61.7 to -28.7 ps).
+
+Partition spine and alignment
+-----------------------------
+
+In R1 the spine that clocks the partitions drove 133 um of wire a stage, and its delay scaled like wire from SS to FF: a partition pin was reached at FF in 0.615 of its SS time, the band's registers in 0.548. The partitions' port registers were then later against the band at FF than at SS, which is where the core inputs missed hold (-27.6 ps at FF, -14.6 ps at SS). Each stage now drives at most 45 um (T20), and the ratio is 0.558 (T24).
+
+The alignment loop set the band's mean arrival level with the partitions' port registers in the tree step's estimate. On extracted wires the band's tree came out faster and the spine slower, which left the partitions' port registers 37 to 42 ps later against the band's mean: +10 ps in the estimate and +47 ps extracted in T18, +14 and +56 ps in T20. The core inputs then missed hold, and the core outputs and scan outputs setup. Aligned 40 ps further on (T24), the core outputs took hold buffers, up to six each, and missed setup by 61.4 ps on about 280 endpoints. Aligned 20 ps further on (T25), the flow's setup was -61.7 ps on 40 endpoints, -0.7 ns in all, and the partitions' port registers stood about 30 ps behind the band's mean at SS and at FF alike.
+
+Slew after routing
+------------------
+
+Sign-off of T25 (S8) found 21 pins over the slew limit, up to 0.62 ns against 0.32 ns, on the intake queues' line gate enables and the logic near them, where R1 had none:
+
+::
+
+    fail slew/func/SS: 21 pins over; worst u_wcb.g_intake[1].u_intake.g_line[0].u_gate.u_icg/ENA 0.623 ns (at most 0.32)   (S8)
+
+The repair after routing now repairs the nets over the limit alone, with every other net held, as it does for the test-control trees. Its buffers are sized for slew, and on a March test data net to the west buffer memory they cost 300 ps of setup (T28, -158.8 ps); setup is therefore repaired next on the nets that the slew repair made or changed, with every other net held (T30, -46.5 ps). A slew repair of the whole top at global route, as the stock flow does, resized 40,663 cells, and detailed routing then had 38,934 violations at its third iteration (T29, stopped). Sign-off of T30 (S9) passes the electrical check.
+
+Sign-off of T30
+---------------
+
+S9 ran the command's slack and electrical checks on T30 (its clocks check was stopped unfinished, since the release run judges it):
+
+::
+
+    PASS  electrical   13 of 13 items passed
+    fail setup/func/SS: -0.045964 ns (at least 0), u_bist.ram_wdata[27]$_DFF_P_/QN to u_refill.u_ram.u_ram/wd_in[27];
+                        37 of 44768 endpoints miss, by 0.2709 ns in all
+    fail hold/func/FF:  -0.011714 ns (at least 0), core1_if_req_addr[20] to g_part[1].u_part/if_req_addr[20]; 9 of 44722 endpoints miss
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - R1 (T18)
+     - S9 (T30)
+   * - top setup at SS
+     - -135.2 ps, 1,242 endpoints, -70.4 ns
+     - -46.0 ps, 37 endpoints, -0.27 ns
+   * - top hold
+     - -27.6 ps at FF, 266 endpoints
+     - -11.7 ps at FF, 9 endpoints; -10.2 ps at SS, 2 endpoints
+   * - top electrical
+     - passes
+     - passes
+
+The setup misses left are the March test engine's data to the west buffer memory across half the band (-46.0 ps, 5 endpoints), a path inside the engine (-35.3 ps) and one inside the write-combining buffer (-22.0 ps), two of partition 0's store link registers (-18.8 ps), and 26 core inputs by at most 4.0 ps. The hold misses are core inputs, most of them ``if_req_addr[20]``, whose register in the partition needs 15 to 20 ps more hold at FF than the other core inputs in the partition's view. Both stay in ``signoff/pending``.
+
 Runs
 ----
 
@@ -169,3 +257,42 @@ Runs
    * - T18
      - N26's views
      - setup -93.9 ps, TNS -24.7 ns, hold +4.2 ps, 0 violations
+   * - T19
+     - link registers under the partitions (f2057cb, with the regions later dropped)
+     - stopped at global route, -341.5 ps
+   * - T20
+     - link registers to the placer; spine with a repeater every 45 um
+     - setup -69.4 ps, -2.0 ns, hold -12.6 ps
+   * - T21
+     - link registers locked midway for the second placement; band aligned 40 ps on
+     - setup -166.6 ps, -21.5 ns
+   * - T22, T23
+     - store link regions midway, for partitions 0 to 3 and 0 to 2
+     - setup -182.0 and -171.2 ps
+   * - T24
+     - T20 with the band aligned 40 ps on
+     - setup -61.4 ps, -8.3 ns, core outputs behind hold buffers
+   * - T25
+     - T20 with the band aligned 20 ps on (a863c65)
+     - setup -61.7 ps, -0.7 ns, hold -16.8 ps
+   * - S8
+     - sign-off of T25, slack and electrical (clocks stopped unfinished)
+     - setup -82.6 ps on 36 endpoints, hold -30.6 ps at FF; 21 pins over the slew limit
+   * - T26
+     - store link region for partition 0 alone
+     - stopped, 13 router violations after the repair
+   * - T27
+     - T25 with useful skew on partition 0's store link registers
+     - setup -28.7 ps, -0.16 ns
+   * - T28
+     - T27 with the slew repair after routing
+     - setup -158.8 ps on the March test data to the west memory
+   * - T29
+     - T28 with a slew repair of the whole top at global route
+     - stopped, 38,934 router violations at the third iteration
+   * - T30
+     - T28 with setup repaired on the slew repair's nets (80b3a71)
+     - setup -46.5 ps, -0.2 ns, hold -9.6 ps, 0 violations
+   * - S9
+     - sign-off of T30, slack and electrical (clocks stopped unfinished)
+     - setup -46.0 ps on 37 endpoints, hold -11.7 ps at FF on 9; electrical passes
