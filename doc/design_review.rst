@@ -76,7 +76,7 @@ Findings R1 to R14 come from the design review of the first architecture, which 
      - moderate
      - The first outline was already at 63.25% after synthesis, and scan, hold buffers and repair add 8 to 24%, which puts the routed partition at 67 to 71%.
      - The partition is sized for 63% after routing, first at about 36,200 um2 (272 x 133 um), and the die becomes 1,134 x 189 um. After synthesis the outline was set from the routed cell area, at 253.368 x 118.8 um (V2).
-     - the floorplan check's utilization item in CI; 62.4% in F5, 63.1% in N6, 62.8% in N26 and the release run R1, whose partition run is SIGNOFF PASS
+     - the floorplan check's utilization item in CI; 62.4% in F5, 63.1% in N6, 62.8% in N26 and the release runs R1 and R2, whose partition runs are SIGNOFF PASS
    * - R14
      - moderate
      - One core storing to two arrays in turn closes its single line register on every store. Each store then needs a macro read and write, and intake falls to about one store in two cycles for the whole top.
@@ -165,13 +165,13 @@ Findings R1 to R14 come from the design review of the first architecture, which 
    * - L5
      - serious
      - With the band's tree and the spine of T2, the store link of each partition missed setup into its intake queue in the write-combining buffer by up to 166 ps, because the placer put partition 3's queue about 600 um from the partition (run T2).
-     - Fixed in the RTL after R1; a few paths remain open in sign-off. Held in regions under their partitions, the queues crowded the band and timing got worse (runs T4 and T7), so they are left to the placer. The cells that select each buffer memory's inputs stand beside it, which took the March test engine's paths to the east memory from -207.6 to -115.4 ps (T10), and the select is registered beside each memory (L8). In the release run R1 the store and miss links still missed setup in sign-off (-135.2 ps, 1,225 of 1,242 failing endpoints behind a partition's store link or a miss channel). Each partition's store link and its two miss channels now pass through a register stage at its drop point, placed between the partition and the intake queue or refill channel that it feeds, as the plan had them. A store reaches its intake queue one cycle later, and the credit round trip grows by that cycle, which the twelve credits cover (the store stream still runs at one a cycle). A miss request waits in its register until its channel takes it, and the partition sees ready from that register. The order between a partition's stores and its miss is unchanged, because a miss leaves the partition only once every credit is home, so every earlier store is in the write-combining buffer before the miss enters its register. The memory-side Murphi model already lets a sent miss wait in its arrived state and a store wait on its link for any number of steps, so it covers the added stage on the data cache's channel and on uncacheable reads as it stands. It has no fetch-miss channel. There the stage lengthens the window in which later stores of the same core, taken once the fetch miss has left its wait for credits, can reach a line register before the fetch's check. The order between a core's two ports is free ("Interface and behaviour", section Order and hazards), so that outcome is allowed.
-     - the bench's twelve runs on the new RTL (``wcb_store_intake_per_kcycle`` 1000, hit latency 4), the model check as it stands, T14 and T18 in the flow before the change (-119.8 and -93.9 ps), and the runs after it in the runs record *Closing the sign-off misses of S4 and S5* (sign-off S9 on T30: setup -46.0 ps on 37 endpoints, none of them a miss channel, two of them store link registers)
+     - Fixed in the RTL after the release run R1; a few paths remain open in sign-off. Held in regions under their partitions, the queues crowded the band and timing got worse (runs T4 and T7), so they are left to the placer. The cells that select each buffer memory's inputs stand beside it, which took the March test engine's paths to the east memory from -207.6 to -115.4 ps (T10), and the select is registered beside each memory (L8). In the release run R1 the store and miss links still missed setup in sign-off (-135.2 ps, 1,225 of 1,242 failing endpoints behind a partition's store link or a miss channel). Each partition's store link and its two miss channels now pass through a register stage at its drop point, placed between the partition and the intake queue or refill channel that it feeds, as the plan had them. A store reaches its intake queue one cycle later, and the credit round trip grows by that cycle, which the twelve credits cover (the store stream still runs at one a cycle). A miss request waits in its register until its channel takes it, and the partition sees ready from that register. The order between a partition's stores and its miss is unchanged, because a miss leaves the partition only once every credit is home, so every earlier store is in the write-combining buffer before the miss enters its register. The memory-side Murphi model already lets a sent miss wait in its arrived state and a store wait on its link for any number of steps, so it covers the added stage on the data cache's channel and on uncacheable reads as it stands. It has no fetch-miss channel. There the stage lengthens the window in which later stores of the same core, taken once the fetch miss has left its wait for credits, can reach a line register before the fetch's check. The order between a core's two ports is free ("Interface and behaviour", section Order and hazards), so that outcome is allowed.
+     - the bench's twelve runs on the new RTL (``wcb_store_intake_per_kcycle`` 1000, hit latency 4), the model check as it stands, T14 and T18 in the flow before the change (-119.8 and -93.9 ps), and the runs after it in the runs record *Closing the sign-off misses of S4 and S5* (sign-off S9 on T30 and the release run R2: setup -46.0 ps on 37 endpoints, none of them a miss channel, two of them store link registers)
    * - L6
      - moderate
      - At the 450 ps port budget, the clock gates of the request queues, whose enables come straight from the core request inputs, are clocked about 300 ps ahead of the mean, and the enable of one missed setup by 1.2 ps (run N5).
      - The data cache's request-queue gates are the super-low threshold flavour of the ICG cell, whose enable setup is about 22 ps shorter. One more buffer ahead of each gate (N6) met the budget but took the queue registers past the port skew limit in sign-off (S5).
-     - N26 in the flow (setup +27.0 ps); the release run R1, SIGNOFF PASS at the partition (port skew 39.4 ps)
+     - N26 in the flow (setup +27.0 ps); the release runs R1 and R2, SIGNOFF PASS at the partition (port skew 39.4 ps)
    * - L7
      - moderate
      - At the 450 ps port budget the placer drew the request copies toward the north pins, and global routing left one or two gcell edges over at the mouths of the data cache's channels and at the south pins, which a 42 um clearance had packed together (runs N2 to N4).

@@ -63,25 +63,25 @@ Clocks
 
 ``clk_core`` (1.05 GHz) is the clock of the cores, and every core port is timed against it. ``clk_fabric`` (800 MHz) is the fabric's clock and times the AXI port and the message link. The two clocks must be treated as asynchronous. Every crossing inside the block ends in a synchronizer or a Gray-coded FIFO pointer, and no constraint between the two clocks is needed outside it. In scan shift both clocks run at 100 MHz. The block's timing assumes each clock pin is driven by a BUFx4 and every other input by a BUFx2, with 10 fF on every output.
 
-Inside the top, ``clk_core`` drives two trees from its pin. A balanced spine of BUFx12f cells, a repeater every 45 um at most, reaches the four partitions' clock pins, and each partition has its own tree behind its pin. A chain of buffers delays the tree of the band's registers until, in the tree step's estimate at the slow corner, the partitions' core port registers are at least 8 ps ahead of the band's mean arrival, which on extracted wires leaves them about 30 ps behind it at both the slow and the fast corner (run T25). The port budgets of both clocks count from the mean clock arrival at the registers of their domain, so a core, AXI or message-link register outside the block sees the block as if its own registers were clocked that much after the clock pin. The hand-off SDC names one register clock pin of the final netlist whose latency is that mean, and the Liberty views include the latency in their arcs.
+Inside the top, ``clk_core`` drives two trees from its pin. A balanced spine of BUFx12f cells, a repeater every 45 um at most, reaches the four partitions' clock pins, and each partition has its own tree behind its pin. A chain of buffers delays the tree of the band's registers until, in the tree step's estimate at the slow corner, the partitions' core port registers are at least 8 ps ahead of the band's mean arrival, which on extracted wires leaves them 11 ps behind it at the slow corner and 16 ps at the fast one (run T30). The port budgets of both clocks count from the mean clock arrival at the registers of their domain, so a core, AXI or message-link register outside the block sees the block as if its own registers were clocked that much after the clock pin. The hand-off SDC names one register clock pin of the final netlist whose latency is that mean, and the Liberty views include the latency in their arcs.
 
 .. list-table::
    :header-rows: 1
 
    * - latency
-     - value (runs N26 and T18)
+     - value (runs N26 and T30)
      - reported by
    * - ``clk_core`` at the top's core-domain registers, mean
-     - 758.8 ps at SS, with the derates
+     - 865.3 ps at SS, with the derates
      - the top's clock tree stage, at SS on estimated wires; at every corner, the arrival at the reference pin of the hand-off SDC
    * - ``clk_core`` at the partitions' core port registers, mean
-     - 763.8 ps at SS, with the derates
+     - 839.3 ps at SS, with the derates
      - the top's clock tree stage, at SS on estimated wires, as the arrival at the partition pins plus the partition's own mean
    * - ``clk_core`` from a partition's clock pin to its core port registers, mean
      - 382.5 ps at SS, 271.5 ps at TT, 208.8 ps at FF
      - the latency file written with each of the partition's views, at SS, TT and FF on extracted wires
    * - ``clk_fabric`` at the fabric-domain registers
-     - 399.3 to 418.2 ps at SS by the tree builder, before the derates
+     - 399.4 to 408.7 ps at SS by the tree builder, before the derates
      - the tree stage's log; at every corner, the arrival at the reference pin of the hand-off SDC
 
 Resets and start-up

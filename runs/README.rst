@@ -867,6 +867,16 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 0
      - 0
      - partition SIGNOFF PASS (setup +6.8, hold +6.6, drop 0.484%, DRC on 63 of 312 windows); top SIGNOFF OPEN on slack and mutants, every other check passes (DRC on 382 of 1,908 windows, drop 1.151% and 1.221%, 463.1 mW); own scripts pass but flat timing (setup -129.7, hold -13.3). The first pass stopped in the top's bench and drop checks when the disk filled, and make signoff ran again on the same build; scan shift, the four-state reset, the March test and the targets ran in the first pass and were up to date in the second
+   * - R2
+     - both
+     - release 1.1: make signoff (SIGNOFF_FLAGS=--record) from a clean clone of 48caa14 with an empty build
+     - sign-off
+     - -46.0
+     - -271
+     - -11.7
+     - 0
+     - 0
+     - partition SIGNOFF PASS (setup +6.8, hold +6.6, drop 0.484%, DRC on 63 of 312 windows); top SIGNOFF OPEN on slack and mutants, every other check passes (DRC on 382 of 1,908 windows, drop 1.151% and 1.221%, 465.2 mW, mutants 25 of 30 and 17 of 20); own scripts pass but flat timing (setup -46.3, hold -6.0); rebuilt T30 to the same DEF; 109 min
    * - H2
      - both
      - make handoff on R1's build (commit 4231917)
@@ -878,7 +888,7 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 
      - every view written; the top was built with the partition's final views; the refusal of a changed view was seen in H1 and not run again
 
-``signoff.csv`` is written by the sign-off command's ``--record`` option, not by hand. It holds the figures of both levels from the release run R1.
+``signoff.csv`` is written by the sign-off command's ``--record`` option, not by hand. It holds the figures of both levels from the release run R2.
 
 Records:
 

@@ -7,10 +7,60 @@ grid to the M1 rails. The specification's limit on the static drop is 0.5% of th
 a partition (3.5 mV) and 1.9% at the top (13.3 mV). Every figure below is an estimate, because the
 memories' Liberty and power figures are typical only.
 
+Release 1.1
+-----------
+
+In the release run R2 (layouts N26 and T30), sign-off's ``ir`` check passes at both levels, and so does the own drop run at the specification's power. The maps in ``runs/images/`` are drawn from R2 by ``make drop-pictures``. The partition's layout is that of R1, and its figures are unchanged. At the top, sign-off's drop is within 0.01 mV of R1's. The own run's worst node moved to a clock leaf buffer at the band's centre (533.5, 38.1), where the alignment chain and the leaves of the band's tree now stand, and its drop rose from 0.691% and 0.711% to 0.711% and 0.799%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and net
+     - run, power
+     - worst drop
+     - worst node
+     - highest source current
+   * - part VDD
+     - R2, 104.5 mW, memories at Liberty power
+     - 0.484%, 3.39 mV
+     - a tag memory's pins in data-cache pair 2 (144.2, 53.0)
+     - 34.93 mA on one M6 pin strap
+   * - part VSS
+     - R2
+     - 0.484%, 3.39 mV
+     - the same tag memory (144.2, 52.6)
+     - 
+   * - top VDD
+     - R2, 465.2 mW, memories at Liberty power
+     - 1.151%, 8.06 mV
+     - a pin of ``g_part[1]`` (468.7, 117.3)
+     - 56.22 mA at the bump near (405.1, 115.2)
+   * - top VSS
+     - R2
+     - 1.221%, 8.55 mV
+     - a pin of ``g_part[3]`` (998.7, 117.2)
+     - 62.86 mA at the bump near (400.1, 162.7)
+   * - part VDD, VSS
+     - R2, own run, 59.4 mW, memories at the specification's power
+     - 0.362%, 0.299%
+     - a clock leaf buffer (120.5, 7.0), a clock buffer (117.8, 51.6)
+     - 
+   * - top VDD, VSS
+     - R2, own run, 290.9 mW
+     - 0.711%, 0.799%
+     - a clock leaf buffer at the band's centre (533.5, 38.1), on both nets
+     - 
+
+::
+
+    l1c_top VDD sources: 44 bumps, 336 feed points, 664.6 mA in all (465.2 mW at 0.7 V); highest 56.22 mA at the bump near (405.1, 115.2), 8 feeds
+    DROP l1c_top VDD PASS 0.711% (at most 1.90), 4.98 mV at clkbuf_leaf_336_clk_core at 533.4660 38.0700
+    DROP l1c_top VSS PASS 0.799% (at most 1.90), 5.59 mV at clkbuf_leaf_336_clk_core at 533.4660 38.3400
+
 Release 1.0
 -----------
 
-In the release run R1 (layouts N26 and T18), sign-off's ``ir`` check passes at both levels, and so does the own drop run at the specification's power. The maps in ``runs/images/`` are drawn from R1 by ``make drop-pictures``. The partition's drop rose from 0.418% (S5) to 0.484%, because its tag memories' ties to their M5 straps now have one bar of V4 cut in place of two (``signoff_closure.rst``), and the worst node is still at a tag memory.
+In the release run R1 (layouts N26 and T18), sign-off's ``ir`` check passes at both levels, and so does the own drop run at the specification's power. The partition's drop rose from 0.418% (S5) to 0.484%, because its tag memories' ties to their M5 straps now have one bar of V4 cut in place of two (``signoff_closure.rst``), and the worst node is still at a tag memory.
 
 .. list-table::
    :header-rows: 1

@@ -200,6 +200,26 @@ S9 ran the command's slack and electrical checks on T30 (its clocks check was st
 
 The setup misses left are the March test engine's data to the west buffer memory across half the band (-46.0 ps, 5 endpoints), a path inside the engine (-35.3 ps) and one inside the write-combining buffer (-22.0 ps), two of partition 0's store link registers (-18.8 ps), and 26 core inputs by at most 4.0 ps. The hold misses are core inputs, most of them ``if_req_addr[20]``, whose register in the partition needs 15 to 20 ps more hold at FF than the other core inputs in the partition's view. Both stay in ``signoff/pending``.
 
+Release run R2
+--------------
+
+``make signoff`` from a clean clone of 48caa14 rebuilt N26 and T30 to the same DEF files and ran the command at both levels, in 109 minutes:
+
+::
+
+    SIGNOFF PASS l1c_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN l1c_top (not signed off): 28 passed; open: mutants, slack; not applicable: frozen, antenna, faults, record
+
+    l1c_top  fail setup/func/SS: -0.045964 ns (at least 0), u_bist.ram_wdata[27]$_DFF_P_/QN to u_refill.u_ram.u_ram/wd_in[27];
+                  37 of 44768 endpoints miss, by 0.2709 ns in all
+    l1c_top  fail hold/func/FF: -0.011714 ns (at least 0), core1_if_req_addr[20] to g_part[1].u_part/if_req_addr[20]; 9 of 44722 endpoints miss
+    l1c_top  PASS  electrical   13 of 13 items passed
+    l1c_top  PASS  clocks       16 of 16 items passed
+    l1c_top  PASS  drc   3 of 3 items passed; note: the deck ran on 382 of the die's 1908 windows
+    flat     func slow setup -0.0463 ns, 206 failing; func fast hold -0.0060 ns, 3 failing
+
+The top's figures equal S9's, since the layout is the same. Its port skew on ``clk_core`` is 46.1 ps at FF against 47.6 ps, on 17 registers of the top's own ports, and the clock slew 32.7 ps. The flat timing of both netlists misses setup on the March test engine's paths as the top's run does, on the top's scan output 32 in the functional mode (-40.8 ps) and, by up to 24.3 ps, on core inputs into partition registers, and hold by 6.0 ps on ``if_req_addr[20]`` of cores 0 and 1 and by 1.6 ps on ``bist_fail``.
+
 Runs
 ----
 
@@ -296,3 +316,6 @@ Runs
    * - S9
      - sign-off of T30, slack and electrical (clocks stopped unfinished)
      - setup -46.0 ps on 37 endpoints, hold -11.7 ps at FF on 9; electrical passes
+   * - R2
+     - release 1.1, make signoff from a clean clone of 48caa14
+     - partition SIGNOFF PASS; top SIGNOFF OPEN on slack (setup -46.0 ps, hold -11.7 ps) and mutants
