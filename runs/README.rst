@@ -887,6 +887,26 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 
      - 
      - every view written; the top was built with the partition's final views; the refusal of a changed view was seen in H1 and not run again
+   * - C7
+     - both
+     - CI from a clean clone of 48caa14, with only PATH and an empty HOME in the environment
+     - CI
+     - -46.5
+     - -202
+     - -4.3
+     - 0
+     - 0
+     - passed in 16.4 min; the DEF files of both levels equal R2's
+   * - H3
+     - both
+     - make handoff on R2's build (commit 48caa14)
+     - views
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every view written; the top was built with the partition's final views
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option, not by hand. It holds the figures of both levels from the release run R2.
 
