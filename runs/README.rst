@@ -907,6 +907,16 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 
      - 
      - every view written; the top was built with the partition's final views
+   * - P2
+     - part
+     - probe of the partition's input pins on N26, rebuilt from 34c2700 (same DEF as R2), and the top's repair log
+     - probe
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 46 of the partition's data inputs lost their port buffer to the setup repair at placement; if_req_addr[20] and [27] present 21.7 and 21.1 fF at the pin, against about 1 fF for a buffered pin; the top's hold repair after routing stops on those pins' slew. No run with the fix (see signoff_closure.rst, "Partition input pins")
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option, not by hand. It holds the figures of both levels from the release run R2.
 

@@ -319,3 +319,33 @@ Runs
    * - R2
      - release 1.1, make signoff from a clean clone of 48caa14
      - partition SIGNOFF PASS; top SIGNOFF OPEN on slack (setup -46.0 ps, hold -11.7 ps) and mutants
+
+Partition input pins
+--------------------
+
+The top's hold misses fall on a few core inputs, most on ``if_req_addr[20]``, whose pin needs 144 to 196 ps of hold in the partition's fast view against about 100 ps for most other address bits. The probe P2 read the routed partition N26, rebuilt from commit 34c2700 to the same DEF as R2. The placement stage buffers every input at its pin, but its setup repair, which runs before the port nets are held (they are held only from the clock tree on), took the port buffer off 46 data inputs and drove each pin net to one or two buffers inside the way pairs, up to about 60 um from the pin. Those pins then carry the wire to the way pairs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - capacitance in the fast view
+     - load at the pin
+   * - ``if_req_addr[20]``
+     - 21.7 fF
+     - two buffers at 59 and 62 um from the pin
+   * - ``if_req_addr[27]``
+     - 21.1 fF
+     - two buffers in the instruction cache's fourth way pair
+   * - ``if_req_addr[21]``
+     - under 1 fF
+     - its port buffer at the pin
+
+At the top, the hold repair after routing of T30 inserted 2,292 buffers and left ``if_req_addr[20]`` at -10.7 ps, because the slew at that partition pin was already over the level that the repair keeps inputs of hardened blocks under, so no buffer could be added in front of it. The slow slew on the long pin net is also likely to lengthen the core-input setup paths at the top, which was not measured. The fix is to hold each input port buffer and its pin net from the placement stage on, as the clock tree stage does today, so that the setup repair can buffer only behind the port buffer. That changes the partition's layout, so it needs a new partition layout, its whole sign-off and a new top. It was not run, and the hold miss stays in ``signoff/pending``.
+
+Two further changes were started and not run through sign-off, so nothing of them is in the design:
+
+- A second set of the March test engine's macro pin registers beside the west buffer memory, loaded from the same sequence, for the top's worst setup path (the engine's data to that memory across half the band). The March test of the top passed on the RTL with it (2,568 cycles, the same as before), but its layout was not judged.
+- A bench check of the rotating order of every round-robin picker at the top, against the mutant that survives in the refill request picker.
+
+The top's DRC on three further draws of windows (seeds 1 to 3) was started on T30 and did not finish, so the deck has still run on only 382 of the top's 1,908 windows.
