@@ -345,7 +345,7 @@ At the top, the hold repair after routing of T30 inserted 2,292 buffers and left
 
 Two further changes were started and not run through sign-off, so nothing of them is in the design:
 
-- A second set of the March test engine's macro pin registers beside the west buffer memory, loaded from the same sequence, for the top's worst setup path (the engine's data to that memory across half the band). The March test of the top passed on the RTL with it (2,568 cycles, the same as before), but its layout was not judged.
+- A second set of the March test engine's macro pin registers beside the west buffer memory, loaded from the same sequence, for the top's worst setup path (the engine's data to that memory across half the band). The March test of the top passed on the RTL with it (2,568 cycles, the same as before). Its top layout read -171.7 ps at SS in the flow's own timing on extracted wires (-95.1 ns in all), against -46.5 ps for T30, with the worst paths now on partition 3's miss link and its drop registers (-116 to -126 ps). The band's placement moved with the change, so it is not judged yet, and it was not taken into the design.
 - A bench check of the rotating order of every round-robin picker at the top, against the mutant that survives in the refill request picker.
 
 The top's DRC on three further draws of windows (seeds 1 to 3) was started on T30 and did not finish, so the deck has still run on only 382 of the top's 1,908 windows.
