@@ -917,6 +917,16 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 
      - 
      - 46 of the partition's data inputs lost their port buffer to the setup repair at placement; if_req_addr[20] and [27] present 21.7 and 21.1 fF at the pin, against about 1 fF for a buffered pin; the top's hold repair after routing stops on those pins' slew. No run with the fix (see signoff_closure.rst, "Partition input pins")
+   * - T31
+     - top
+     - a second set of the March test engine's macro pin registers beside the west buffer memory, on the scripts of 34c2700 (not kept)
+     - flow
+     - -171.7
+     - -95,091
+     - 
+     - 
+     - 
+     - the flow's own timing on extracted wires at SS, against -46.5 ps for T30; the worst paths moved to partition 3's miss link and its drop registers (-116 to -126 ps), so the band's placement moved with the change; the March test passed on the RTL (2,568 cycles)
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option, not by hand. It holds the figures of both levels from the release run R2.
 

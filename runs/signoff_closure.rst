@@ -346,6 +346,6 @@ At the top, the hold repair after routing of T30 inserted 2,292 buffers and left
 Two further changes were started and not run through sign-off, so nothing of them is in the design:
 
 - A second set of the March test engine's macro pin registers beside the west buffer memory, loaded from the same sequence, for the top's worst setup path (the engine's data to that memory across half the band). The March test of the top passed on the RTL with it (2,568 cycles, the same as before). Its top layout read -171.7 ps at SS in the flow's own timing on extracted wires (-95.1 ns in all), against -46.5 ps for T30, with the worst paths now on partition 3's miss link and its drop registers (-116 to -126 ps). The band's placement moved with the change, so it is not judged yet, and it was not taken into the design.
-- A bench check of the rotating order of every round-robin picker at the top, against the mutant that survives in the refill request picker.
+- A bench check of the rotating order of every round-robin picker at the top, against the mutant that survives in the refill request picker (bit 2 of the pointer stuck at 0). The twelve bench runs passed with it and their figures unchanged. The mutant applied to every picker failed all twelve runs. Applied to the AXI request picker alone, it failed only the fabric reset run, the only one in which two miss channels wait for AXI at once. The check was not taken into the bench, because the sign-off command's bench may not reach inside the design and its mutants are simulated on a flattened copy, so the check would not count there. Such a mutant needs a test at the ports, with the read address channel held off so that several miss channels wait.
 
 The top's DRC on three further draws of windows (seeds 1 to 3) was started on T30 and did not finish, so the deck has still run on only 382 of the top's 1,908 windows.
