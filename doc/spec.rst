@@ -149,6 +149,8 @@ AXI master
 
 The AXI master runs in the fabric domain with 128-bit data. Core-domain requests and responses cross in asynchronous FIFOs with Gray-coded pointers. A write burst starts only when both of its beats are in the fabric side's FIFO. No two transactions in flight share an ID: a read carries ``100ccc``, where ``ccc`` names its miss channel (four partitions times two caches), and a write carries ``00ssss``, one of 16 write slots, which is freed only by its response.
 
+Read requests leave in the order in which the refill buffer picks them from its waiting miss channels. Channel ``ccc`` is 2p for partition p's instruction cache and 2p + 1 for its data cache. The pick rotates: after channel c it takes the lowest waiting channel above c, and only when none waits above c the lowest waiting channel. After a core reset it starts from channel 0. Up to six picked reads wait between the pick and the port (one in the core side's request register, four in the crossing FIFO and one on the read address channel). While ``axi_arready`` stays low, further channels therefore wait unpicked, and once it rises the port shows the rotation among them.
+
 When a core reset reaches the fabric domain, every transaction still in flight is old. The fabric side starts no new transaction until all of them have answered, so it drops every response that arrives in that time. A reset epoch bit in the AXI ID is not enough on its own, because two core resets within one round trip bring the epoch back to its old value, and an old refill is then taken for a new miss.
 
 An AXI error on a refill or an uncacheable read is returned as status 1. A write error cannot reach the core, whose store was answered long before, so it sets that core's bit of ``err_flags``.
