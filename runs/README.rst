@@ -916,7 +916,7 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 
      - 
      - 
-     - 46 of the partition's data inputs lost their port buffer to the setup repair at placement; if_req_addr[20] and [27] present 21.7 and 21.1 fF at the pin, against about 1 fF for a buffered pin; the top's hold repair after routing stops on those pins' slew. No run with the fix (see signoff_closure.rst, "Partition input pins")
+     - 46 of the partition's data inputs lost their port buffer to the setup repair at placement; if_req_addr[20] and [27] present 21.7 and 21.1 fF at the pin, against about 1 fF for a buffered pin; the top's hold repair after routing stops on those pins' slew. No run with the fix (see signoff_closure.rst, "Partition input pins"); N28 showed the cause to be the timing-driven placement's own buffers on those pin nets, which the port buffering skips, not the setup repair
    * - T31
      - top
      - a second set of the March test engine's macro pin registers beside the west buffer memory, on the scripts of 34c2700 (not kept)
@@ -927,6 +927,86 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 
      - 
      - the flow's own timing on extracted wires at SS, against -46.5 ps for T30; the worst paths moved to partition 3's miss link and its drop registers (-116 to -126 ps), so the band's placement moved with the change; the March test passed on the RTL (2,568 cycles)
+   * - N27
+     - part
+     - every input's port buffer and pin net held from the port buffering at placement on, on the scripts of 67d1409 (not kept)
+     - GDS
+     - -32.3
+     - -79
+     - +12.0
+     - 0
+     - 
+     - the data cache's request-queue gate enables from ls_req_valid missed by up to 32 ps behind their held BUFx2; if_req_addr[20] still 20.6 fF at the pin
+   * - T32
+     - top
+     - on N27's views (not kept)
+     - flow
+     - -107.2
+     - -2,794
+     - +4.2
+     - 
+     - 
+     - hold repaired on every core input; setup on the core inputs behind the partition's slower pins and on the band
+   * - N28
+     - part
+     - as N27 with the inputs to clock-gate enables (if_req_valid, ls_req_valid) left free (not kept)
+     - GDS
+     - +48.8
+     - 0
+     - +12.4
+     - 0
+     - 
+     - still only 260 of the inputs buffered; the 46 others carried buffers of the timing-driven placement on the pin net, which the port buffering skips, so P2's cause was wrong
+   * - T33
+     - top
+     - on N28's views (not kept)
+     - flow
+     - -85.6
+     - -10,128
+     - +5.0
+     - 
+     - 
+     - hold repaired on every core input; the band's placement moved, worst on the write-combining buffer's intake and the AXI write data
+   * - N29
+     - part
+     - 7d7c746: as N28, with the input pin nets also held through global placement and freed for the port buffering; the output port buffering was left out by an editing slip
+     - GDS
+     - +35.7
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 305 inputs buffered (was 260); the largest input pin is if_req_addr[24] at 5.8 fF in the fast view, against 21.7 fF for if_req_addr[20] in N26
+   * - T34
+     - top
+     - 7d7c746, on N29's views
+     - GDS
+     - -38.8
+     - -1,311
+     - +4.6
+     - 0
+     - 0
+     - from the flow's final report (setup -46.5 ps and hold -4.3 ps in T30); the worst endpoints are the partitions' scan outputs (-38.8 ps) and fetch response outputs (-29.7 ps)
+   * - N30
+     - part
+     - N29 with the output port buffering restored (not kept)
+     - global route
+     - 
+     - 
+     - 
+     - 1
+     - not routed
+     - one horizontal edge under the load/store port (x 140 um, y 114 um) at 16 wires for 15 tracks in the first global route, among the rows that the 45 further input buffers and the 328 output buffers fill
+   * - N31
+     - part
+     - N30 with the logic spread again by an incremental global placement around the port buffers, held in place (not kept)
+     - global route
+     - 
+     - 
+     - 
+     - 1
+     - not routed
+     - the first global route was clean, and after repair one horizontal edge at the row gap's channel mouth (x 173 um, y 55 um) ended at 17 wires for 16 tracks
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option, not by hand. It holds the figures of both levels from the release run R2.
 

@@ -349,3 +349,43 @@ Two further changes were started and not run through sign-off, so nothing of the
 - A bench check of the rotating order of every round-robin picker at the top, against the mutant that survives in the refill request picker (bit 2 of the pointer stuck at 0). The twelve bench runs passed with it and their figures unchanged. The mutant applied to every picker failed all twelve runs. Applied to the AXI request picker alone, it failed only the fabric reset run, the only one in which two miss channels wait for AXI at once. The check was not taken into the bench, because the sign-off command's bench may not reach inside the design and its mutants are simulated on a flattened copy, so the check would not count there. Such a mutant needs a test at the ports, with the read address channel held off so that several miss channels wait.
 
 The top's DRC on three further draws of windows (seeds 1 to 3) was started on T30 and did not finish, so the deck has still run on only 382 of the top's 1,908 windows.
+
+Port buffers on every input
+---------------------------
+
+The fix of the previous section was run as N27, with every input's port buffer and pin net held from the port buffering on. The partition's setup then missed by 32 ps on the enables of the data cache's request-queue clock gates, whose path from ``ls_req_valid`` could no longer shed its BUFx2, so N28 left the two inputs that reach a clock-gate enable (``if_req_valid`` and ``ls_req_valid``) free. N28 met setup by 48.8 ps, but ``if_req_addr[20]`` still presented 20.6 fF in the fast view, and the placement log showed why. The port buffering had inserted only 260 input buffers, because the timing-driven global placement had already put buffers of its own on 46 pin nets, and the port buffering skips a pin net that drives buffers. P2's reading, that the setup repair had removed the port buffers, was wrong.
+
+N29 therefore also holds the input pin nets through both global placements and frees them just before the port buffering. Every used data input then gets its buffer at the pin (305 of them), and the largest input pin in the fast view is ``if_req_addr[24]`` at 5.8 fF. The partition met its flow timing with margin, and the top built on its views met hold on every core input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - buffered inputs
+     - largest input pin, fast view
+     - partition setup / hold
+     - top setup / hold
+   * - N26 and T30
+     - 260
+     - 21.7 fF (``if_req_addr[20]``)
+     - +27.0 / +10.0 ps
+     - -46.5 / -4.3 ps
+   * - N27 and T32
+     - 260
+     - not read
+     - -32.3 / +12.0 ps
+     - -107.2 / +4.2 ps
+   * - N28 and T33
+     - 260
+     - 20.6 fF (``if_req_addr[20]``)
+     - +48.8 / +12.4 ps
+     - -85.6 / +5.0 ps
+   * - N29 and T34
+     - 305
+     - 5.8 fF (``if_req_addr[24]``)
+     - +35.7 / +11.6 ps
+     - -38.8 / +4.6 ps
+
+Figures are the flow's own, on extracted wires, setup at SS and hold at FF. The top's placement moves with every new set of partition views, so T32 and T33 mostly measure that movement. Their worst paths lay on the write-combining buffer's intake and the AXI write data, not on the core ports.
+
+While the N28 change was being written into N29, the line that buffers the partition's outputs was deleted by an editing slip, so N29 and T34 were laid out without output port buffers. Each output is driven by its own logic cell, which the repair sized for the 10 fF load of the partition's constraints. T34's worst setup endpoints are now those outputs, the scan outputs (-38.8 ps) and the fetch response data (-29.7 ps). The output buffering was put back in N30, and the first global route ended one track over under the load/store port, where the 45 further input buffers and the 328 output buffers fill the top rows. N31 spread the logic again around the port buffers with an incremental global placement, and one edge at the row gap's channel mouth, a known hot spot (runs N24 and N25), ended one track over after repair. N29's scripts were kept as measured, and output buffering stays open as a next attempt on the partition's response outputs.
