@@ -1223,6 +1223,111 @@ module l1c_tb;
     end
   endtask
 
+  // next read picked from the waiting channels, rotating from the pointer
+  function automatic int rotation_pick(bit [PORTS-1:0] waiting, int pointer);
+    for (int channel = pointer; channel < PORTS; channel++) begin
+      if (waiting[channel]) begin
+        return channel;
+      end
+    end
+    for (int channel = 0; channel < PORTS; channel++) begin
+      if (waiting[channel]) begin
+        return channel;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic bit [31:0] channel_line(int channel, int line);
+    return channel[0] ? data_address(channel / 2, line) : code_address(channel / 2, line);
+  endfunction
+
+  function automatic string channel_list(int channels [$]);
+    string text;
+    text = "";
+    foreach (channels[index]) begin
+      text = {text, $sformatf(" %0d", channels[index])};
+    end
+    return text;
+  endfunction
+
+  // With arready low, misses sent 100 cycles apart fill the six places ahead of the port in
+  // the order sent, and the last two wait unpicked. Once arready rises, the rotation from
+  // the channel after the sixth decides which of the two is read first.
+  task automatic read_order_round(int fill [6], int waiting [2], int line);
+    int sent [$];
+    int expected [$];
+    int seen [$];
+    bit [PORTS-1:0] left;
+    int channel;
+    int pointer;
+    bit wrong;
+
+    hold_read_address = 1'b1;
+    read_log.delete();
+    watch_read_ids = 1'b1;
+    foreach (fill[index]) begin
+      sent.push_back(fill[index]);
+    end
+    foreach (waiting[index]) begin
+      sent.push_back(waiting[index]);
+    end
+    foreach (sent[index]) begin
+      push(sent[index], OP_READ, channel_line(sent[index], line));
+      wait_cycles(100);
+    end
+    if (axi_arvalid !== 1'b1 || axi_arid !== {3'b100, 3'(fill[0])}) begin
+      report_error($sformatf("AXI read order: with arready low, arvalid %b and arid %b, not the read of channel %0d",
+                             axi_arvalid, axi_arid, fill[0]));
+    end
+
+    // expected order
+    foreach (fill[index]) begin
+      expected.push_back(fill[index]);
+    end
+    left = '0;
+    foreach (waiting[index]) begin
+      left[waiting[index]] = 1'b1;
+    end
+    pointer = (fill[5] + 1) % PORTS;
+    while (left != 0) begin
+      channel = rotation_pick(left, pointer);
+      expected.push_back(channel);
+      left[channel] = 1'b0;
+      pointer = (channel + 1) % PORTS;
+    end
+
+    hold_read_address = 1'b0;
+    wait_idle();
+    watch_read_ids = 1'b0;
+
+    wrong = read_log.size() != expected.size();
+    foreach (read_log[index]) begin
+      seen.push_back(read_log[index].id[5:3] == 3'b100 ? int'(read_log[index].id[2:0]) : -1);
+      if (index < expected.size() && (seen[index] != expected[index] || read_log[index].addr != channel_line(expected[index], line))) begin
+        wrong = 1'b1;
+      end
+    end
+    if (wrong) begin
+      report_error($sformatf("AXI read order after channel %0d: channels read%s, the rotation gives%s",
+                             fill[5], channel_list(seen), channel_list(expected)));
+    end
+  endtask
+
+  // Pointers 4 to 7 with one waiting channel on each side, pointer 7 with both below it,
+  // and pointer 2 with one below it. Each line is new, so every read is a miss.
+  task automatic read_order_checks();
+    int fills [6][6];
+    int waits [6][2];
+    fills = '{'{0, 1, 5, 6, 7, 3}, '{7, 2, 0, 5, 3, 4}, '{6, 4, 0, 2, 1, 5},
+              '{5, 3, 1, 2, 0, 6}, '{7, 0, 4, 2, 5, 6}, '{2, 3, 4, 6, 7, 1}};
+    waits = '{'{2, 4}, '{1, 6}, '{3, 7}, '{4, 7}, '{1, 3}, '{0, 5}};
+    wait_drained();
+    for (int round = 0; round < 6; round++) begin
+      read_order_round(fills[round], waits[round], 640 + round);
+    end
+  endtask
+
   task automatic test_workload();
     int window;
     int queued;
@@ -1401,6 +1506,9 @@ module l1c_tb;
     read_delay_min = 2;
     read_delay_max = 6;
     victim_checks();
+
+    // read requests held at the AXI port
+    read_order_checks();
     drain_and_check();
   endtask
 

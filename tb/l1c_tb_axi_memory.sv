@@ -515,6 +515,9 @@ module l1c_tb_axi_memory
         if (read_id_busy(arid)) begin
           report_error($sformatf("read %h reuses id %0d of a read still unanswered", araddr, arid));
         end
+        if (watch_read_ids) begin
+          read_log.push_back('{arid, araddr});
+        end
         check_read_request();
         reads.push_back(read);
         read_bursts++;
@@ -630,7 +633,7 @@ module l1c_tb_axi_memory
         bvalid <= 1'b0;
       end
 
-      arready <= ready_draw();
+      arready <= ready_draw() & !hold_read_address;
       awready <= ready_draw();
       wready <= ready_draw();
     end

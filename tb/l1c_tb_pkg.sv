@@ -37,6 +37,11 @@ package l1c_tb_pkg;
   } uncached_t;
 
   typedef struct {
+    bit [AXI_ID_BITS-1:0] id;
+    bit [31:0] addr;
+  } read_record_t;
+
+  typedef struct {
     bit [63:0] value;
     bit [7:0] strobes;
     longint order;
@@ -82,6 +87,11 @@ package l1c_tb_pkg;
   longint write_bursts = 0;
   longint write_beats = 0;
   longint read_bursts = 0;
+
+  // read address channel held low, and the read requests seen while watched
+  bit hold_read_address = 1'b0;
+  bit watch_read_ids = 1'b0;
+  read_record_t read_log [$];
 
   function automatic void report_error(string text);
     if (finished) begin
