@@ -1315,15 +1315,16 @@ module l1c_tb;
   endtask
 
   // Pointers 4 to 7 with one waiting channel on each side, pointer 7 with both below it,
-  // and pointer 2 with one below it. Each line is new, so every read is a miss.
+  // pointer 4 with both above it, and pointer 2 with one below it. Each line is new, so
+  // every read is a miss.
   task automatic read_order_checks();
-    int fills [6][6];
-    int waits [6][2];
-    fills = '{'{0, 1, 5, 6, 7, 3}, '{7, 2, 0, 5, 3, 4}, '{6, 4, 0, 2, 1, 5},
-              '{5, 3, 1, 2, 0, 6}, '{7, 0, 4, 2, 5, 6}, '{2, 3, 4, 6, 7, 1}};
-    waits = '{'{2, 4}, '{1, 6}, '{3, 7}, '{4, 7}, '{1, 3}, '{0, 5}};
+    int fills [7][6];
+    int waits [7][2];
+    fills = '{'{0, 1, 5, 6, 7, 3}, '{7, 2, 0, 5, 3, 4}, '{6, 4, 0, 2, 1, 5}, '{5, 3, 1, 2, 0, 6},
+              '{7, 0, 4, 2, 5, 6}, '{7, 4, 0, 2, 1, 3}, '{2, 3, 4, 6, 7, 1}};
+    waits = '{'{2, 4}, '{1, 6}, '{3, 7}, '{4, 7}, '{1, 3}, '{5, 6}, '{0, 5}};
     wait_drained();
-    for (int round = 0; round < 6; round++) begin
+    for (int round = 0; round < 7; round++) begin
       read_order_round(fills[round], waits[round], 640 + round);
     end
   endtask
