@@ -1314,17 +1314,20 @@ module l1c_tb;
     end
   endtask
 
-  // Pointers 4 to 7 with one waiting channel on each side, pointer 7 with both below it,
-  // pointer 4 with both above it, and pointer 2 with one below it. Each line is new, so
-  // every read is a miss.
+  // The pointer is left at 4 to 7 with a waiting channel on each side, at 7 with both
+  // below it, at 4 with both above it and at 2 with one below it. Channels 0 to 5 each
+  // wait in some round below the pointer and at most four below it, where a compare that
+  // loses bit 2 of the pointer takes the channel for one above. Each line is new, so every
+  // read is a miss.
   task automatic read_order_checks();
-    int fills [7][6];
-    int waits [7][2];
+    int fills [9][6];
+    int waits [9][2];
     fills = '{'{0, 1, 5, 6, 7, 3}, '{7, 2, 0, 5, 3, 4}, '{6, 4, 0, 2, 1, 5}, '{5, 3, 1, 2, 0, 6},
-              '{7, 0, 4, 2, 5, 6}, '{7, 4, 0, 2, 1, 3}, '{2, 3, 4, 6, 7, 1}};
-    waits = '{'{2, 4}, '{1, 6}, '{3, 7}, '{4, 7}, '{1, 3}, '{5, 6}, '{0, 5}};
+              '{7, 0, 4, 2, 5, 6}, '{5, 7, 1, 4, 2, 3}, '{4, 1, 7, 0, 3, 6}, '{7, 4, 0, 2, 1, 3},
+              '{2, 3, 4, 6, 7, 1}};
+    waits = '{'{2, 4}, '{1, 6}, '{3, 7}, '{4, 7}, '{1, 3}, '{0, 6}, '{2, 5}, '{5, 6}, '{0, 5}};
     wait_drained();
-    for (int round = 0; round < 7; round++) begin
+    for (int round = 0; round < 9; round++) begin
       read_order_round(fills[round], waits[round], 640 + round);
     end
   endtask
