@@ -37,7 +37,7 @@ A run is chosen with ``+test=NAME`` and ``+seed=N`` (1 unless given). The first 
    * - ``store_rates``
      - sequential, partial and merging store-hit rates, a full store buffer, uncacheable loads behind buffered stores, more uncacheable stores than credits
    * - ``miss_order``
-     - hits behind misses on every port, and eight victim-age patterns in every cache
+     - hits behind misses on every port, eight victim-age patterns in every cache, and the order of reads held at the AXI port
    * - ``store_stream``
      - store-hit streams with loads, two interleaved store-miss streams and their intake rate
    * - ``memory_order``
@@ -56,6 +56,10 @@ A run is chosen with ``+test=NAME`` and ``+seed=N`` (1 unless given). The first 
      - the March test and its reset, every uncacheable read size, uncacheable stores and loads
    * - ``random``
      - random requests of every kind on every port, random AXI delays, ready and reordering, an invalidate
+
+The read order is checked in nine rounds at the end of ``miss_order``. The memory holds ``axi_arready`` low while a miss to a new line is sent on each of the eight miss channels, 100 cycles apart. The first six reads fill the places ahead of the port in the order sent, and the last two wait unpicked. Once ready rises, the read IDs must come in the order sent and then in the rotation of "Design specification", section AXI master, from the channel after the sixth, each with its channel's line address. The rounds leave the pointer at 4 to 7 with a waiting channel on each side of it, at 7 with both waiting channels below it, at 4 with both above it, and at 2 with one below it. Each of channels 0 to 5 waits in some round below the pointer and at most four below it, where a picker that loses bit 2 of the pointer in that channel's compare takes it for a channel above the pointer.
+
+Channels wait unpicked only behind six queued reads, and the picks that queued them have moved the pointer. The pointer's value after a core reset is therefore not checked. Channel 6 never waits while the pointer is 7 either, because only a pick of channel 6 as the last of the six leaves the pointer there.
 
 Figures
 -------
@@ -87,7 +91,7 @@ The bench prints these figures with ``FIGURE``. The throughput figures are taken
 Mutants that no test kills
 --------------------------
 
-The sign-off command's mutation check leaves some mutants alive. Those below were read against the RTL, and either no input sequence at the top tells them apart from the design, or what they change is left free by the specification. Each is named by the file, line and change that the check reports. On the RTL with the store link and miss channel registers (run M7) the top's sample left the same five survivors, and none of its mutants fell in those registers.
+The sign-off command's mutation check leaves some mutants alive. Those below were read against the RTL, and either no input sequence at the top tells them apart from the design, or what they change is left free by the specification. Each is named by the file, line and change that the check reports. On the RTL with the store link and miss channel registers (run M7) the top's sample left the same five survivors, and none of its mutants fell in those registers. The read-order rounds of ``miss_order`` have since killed the refill request picker's mutant, which stays in the table with the run that kills it.
 
 .. list-table::
    :header-rows: 1
@@ -124,7 +128,7 @@ The sign-off command's mutation check leaves some mutants alive. Those below wer
      - Equivalent. The receiver only compares the synchronized toggle with its last copy, which it reloads while the core domain is down and in the first cycle after a fabric reset, when no packet can end. An inverted toggle changes on the same edges.
    * - ``l1c_round_robin.sv:16``, bit 2 of the refill request picker's pointer stuck at 0
      - top
-     - Not equivalent. When several miss channels wait, a different one is sent to AXI first. The specification leaves that order free, and each channel has one request at most, so no channel waits for ever.
+     - Killed by ``miss_order``. When two miss channels wait, a different one is sent to AXI first, against the rotation that "Design specification", section AXI master, now requires. The mutant acts in the compare of one channel, and the read-order rounds reach that case for channels 0 to 5.
    * - ``l1c_cache.sv:810``, a pending store in the access stage left out of ``drain_free`` (control)
      - top
      - Not equivalent. Ready can rise a cycle early behind a store that merges into the oldest entry, and the next cycle's ready then falls. The bench does not model the store buffer's occupancy cycle by cycle, so the rule for ready in "Store buffer" is not checked directly.
