@@ -7,26 +7,6 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal M2-M6 -clock M2-M6
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 
-# input pin nets
-# Timing-driven placement buffers long nets itself, and on 46 data inputs its buffers stopped the port buffer
-# from going in, so those pins drove wires of up to 60 um into the way pairs, which the top could not pad for
-# hold (probe P2). The pin nets are held through placement and freed for the port buffers. Inputs that reach a
-# clock gate's enable stay free throughout, because that path is the partition's tightest and holding its
-# buffer cost it 30 ps.
-set gate_inputs {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
-    foreach pin [get_fanin -to [get_pins [$inst getName]/ENA] -startpoints_only] {
-        if {[llength [get_ports -quiet [get_full_name $pin]]]} {
-            lappend gate_inputs [get_full_name $pin]
-        }
-    }
-}
-set gate_inputs [lsort -unique $gate_inputs]
-puts "inputs to clock gate enables, not held: $gate_inputs"
-set pin_nets [get_nets -of_objects [delete_from_list [all_inputs] [get_ports [concat clk_core scan_en test_mode scan_in* $gate_inputs]]]]
-set_dont_touch $pin_nets
-
 # first placement, then the chains by location
 # With the core ports at 450 ps, the channel mouths at the row gap ended a track or two over at 0.60,
 # so the placement spreads the channel logic further and heeds the routing estimate.
@@ -38,18 +18,9 @@ global_placement -incremental {*}$placement_options
 
 # electrical repair
 estimate_parasitics -placement
-unset_dont_touch $pin_nets
 buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_R
-
-# input port buffers
-# Each data input's port buffer and pin net are held from here on, so that no repair hangs logic on the pin.
-set input_nets [get_nets -of_objects [delete_from_list [all_inputs] [get_ports [concat clk_core scan_en test_mode $gate_inputs]]]]
-set_dont_touch $input_nets
-set_dont_touch [get_cells -of_objects [get_pins -of_objects $input_nets -filter "direction != internal"]]
-
-# The outputs keep the cells that drive them, sized by the repair for the 10 fF of the constraints. With port
-# buffers on them as well, global routing ended a track over under the load/store port or at the row gap (N30, N31).
-
+# the outputs drive the wires across the top, which the partition's own slack does not see
+buffer_ports -outputs -buffer_cell BUFx4_ASAP7_75t_R
 # Case analysis holds the test controls constant, and repair skips constant nets, so it is lifted for this
 # repair alone to let the scan-enable and test-mode trees meet the slew limit that sign-off holds them to.
 unset_case_analysis [get_ports {scan_en test_mode}]
