@@ -969,7 +969,7 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - hold repaired on every core input; the band's placement moved, worst on the write-combining buffer's intake and the AXI write data
    * - N29
      - part
-     - 7d7c746: as N28, with the input pin nets also held through global placement and freed for the port buffering; the output port buffering was left out by an editing slip
+     - 7d7c746 (reverted in 07b4408): as N28, with the input pin nets also held through global placement and freed for the port buffering; the output port buffering was left out by an editing slip
      - GDS
      - +35.7
      - 0
@@ -1007,6 +1007,47 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 1
      - not routed
      - the first global route was clean, and after repair one horizontal edge at the row gap's channel mouth (x 173 um, y 55 um) ended at 17 wires for 16 tracks
+
+   * - R3
+     - both
+     - make signoff (SIGNOFF_FLAGS=--record) from a clean clone of 7d7c746 with an empty build
+     - sign-off
+     - -40.7
+     - -206
+     - -1.9
+     - 0
+     - 0
+     - rebuilt N29 and T34 to the same DEF files; partition SIGNOFF FAIL on port skew alone (48.5 ps against 47.6 on two request-queue registers; setup +39.4, hold +6.2, drop 0.484%, 104.4 mW, mutants 27 of 30 and 17 of 20); top slack open (setup on 15 band endpoints, hold on 19 core inputs at FF), and the 20 other top checks that had ended passed; clocks, DRC, constraints, exceptions and mutants had not ended when the run was stopped to land the work; own scripts: scan shift, four-state reset and March test pass, flat timing fails (setup -67.6, hold +3.6), targets fail on the partition's utilization (62.5% against 63%); not kept (07b4408)
+   * - M8
+     - top
+     - the sign-off command's design, bench and mutants checks on ec10c4f (the read-order rounds of miss_order)
+     - function
+     - 
+     - 
+     - 
+     - 
+     - 
+     - mutants pass: 26 of 30 and 17 of 20; the round-robin pointer mutant is caught by miss_order; the four other survivors are those of M7; bench 16 of 16
+   * - M9
+     - part
+     - the same three checks on ec10c4f
+     - function
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 27 of 30 and 17 of 20, the survivors of R2; bench 15 of 15
+   * - C8
+     - both
+     - CI from a clean clone of af9d99f, with only PATH and an empty HOME in the environment
+     - CI
+     - -38.8
+     - -1,311
+     - +4.6
+     - 0
+     - 0
+     - passed in 33.9 min beside R3's sign-off; the DEF files of both levels equal R3's
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option, not by hand. It holds the figures of both levels from the release run R2.
 

@@ -388,4 +388,33 @@ N29 therefore also holds the input pin nets through both global placements and f
 
 Figures are the flow's own, on extracted wires, setup at SS and hold at FF. The top's placement moves with every new set of partition views, so T32 and T33 mostly measure that movement. Their worst paths lay on the write-combining buffer's intake and the AXI write data, not on the core ports.
 
-While the N28 change was being written into N29, the line that buffers the partition's outputs was deleted by an editing slip, so N29 and T34 were laid out without output port buffers. Each output is driven by its own logic cell, which the repair sized for the 10 fF load of the partition's constraints. T34's worst setup endpoints are now those outputs, the scan outputs (-38.8 ps) and the fetch response data (-29.7 ps). The output buffering was put back in N30, and the first global route ended one track over under the load/store port, where the 45 further input buffers and the 328 output buffers fill the top rows. N31 spread the logic again around the port buffers with an incremental global placement, and one edge at the row gap's channel mouth, a known hot spot (runs N24 and N25), ended one track over after repair. N29's scripts were kept as measured, and output buffering stays open as a next attempt on the partition's response outputs.
+While the N28 change was being written into N29, the line that buffers the partition's outputs was deleted by an editing slip, so N29 and T34 were laid out without output port buffers. Each output is driven by its own logic cell, which the repair sized for the 10 fF load of the partition's constraints. T34's worst setup endpoints are now those outputs, the scan outputs (-38.8 ps) and the fetch response data (-29.7 ps). The output buffering was put back in N30, and the first global route ended one track over under the load/store port, where the 45 further input buffers and the 328 output buffers fill the top rows. N31 spread the logic again around the port buffers with an incremental global placement, and one edge at the row gap's channel mouth, a known hot spot (runs N24 and N25), ended one track over after repair. The release run R3 (``make signoff`` from a clean clone of 7d7c746) rebuilt N29 and T34 and read them at sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R2 (N26, T30)
+     - R3 (N29, T34)
+   * - top setup at SS
+     - -46.0 ps, 37 endpoints
+     - -40.7 ps, 15 endpoints, all inside the band
+   * - top hold at FF
+     - -11.7 ps, 9 endpoints
+     - -1.9 ps, 19 endpoints
+   * - partition port skew at SS
+     - 39.4 ps
+     - 48.5 ps against 47.6 ps, on two of the data cache's request-queue registers
+   * - partition utilization after routing (targets script)
+     - 62.8%
+     - 62.5% against 63%, without the 328 output buffers
+   * - flat timing, setup and hold
+     - -46.3 and -6.0 ps
+     - -67.6 and +3.6 ps, the worst on the top's scan output 32, the partitions' reset synchronizers and their unbuffered fetch response outputs
+
+::
+
+    fail port_skew/func/SS/clk_core: 0.048534 ns (at least 0.0476), u_dcache.g_queue[2].entry_request[101]$_DFF_P_/CLK at 0.3698, mean 0.4183; 2 of 1833 port registers over
+    FAIL  utilization l1c_part     62.5% of cells, taps and macros over the core, target 63%
+
+The top's other checks that had ended passed. Its clocks, DRC, constraints, exceptions and mutants checks had not ended when the run was stopped, so that the work could be committed in time. The change would have cost the partition its SIGNOFF PASS and the utilization target, both through the output buffers that the same change had lost, so it was reverted (07b4408) and the layout stays that of release 1.1. The next attempt is the input buffering of N29 together with the output buffers, with the overflow of N30 and N31 removed at its cause, which would also restore the utilization and let the request-queue registers' skew be read again.
