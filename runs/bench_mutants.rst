@@ -63,3 +63,29 @@ Run M5 repeated the top's checks on commit a44fa99. Its bench and coverage check
 Run M6 repeated the top's checks on commit a38de51, which gives each buffer memory a registered copy of the March test select, on the bench with the added victim patterns. Every bench run passed, coverage was 99.3% of lines and 99.0% of branches, and the mutants check caught 25 of 30 and 16 of 20, with the same survivors as M2.
 
 The top's mutants check still fails, at 25 of 30. Of the five survivors four are equivalent at the top's ports, and one changes only which of several waiting miss channels is read first on AXI, an order the specification leaves free. The partition's three survivors are equivalent through the top. The reasons are given for each in the testbench page (``doc/testbench.rst``), and the top's check stands in ``signoff/pending``.
+
+Read order at the AXI port
+--------------------------
+
+The survivor in the refill buffer's read-request picker holds bit 2 of the rotating pointer at 0 in the compare of one channel. The specification now states the rotating order of reads on AXI and the six places ahead of the port ("Design specification", section AXI master), so ``miss_order`` ends with nine rounds that hold ``axi_arready`` low, send one miss on each of the eight channels 100 cycles apart, and compare the order of the read IDs and addresses with the rotation once the port is released. The rounds leave the pointer at 2, 4, 5, 6 and 7 with waiting channels on both sides, above or below it, so that each of channels 0 to 5 waits below the pointer by at most four in some round. The check was seen to fail on copies of the RTL with the stuck bit in every picker, in the read-request picker alone, and in the compare of each of channels 0 to 5 alone. A stuck bit in channel 6's compare is not reached, because the pointer can stand at 7 with channel 6 waiting only after a pick that the six queued reads hide, and channel 7's compare cannot change a pick.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - bench
+     - mutants
+   * - M8
+     - ec10c4f
+     - top
+     - 16 of 16 items
+     - 26 of 30 and 17 of 20, pass; the picker mutant caught by ``miss_order``
+   * - M9
+     - ec10c4f
+     - partition
+     - 15 of 15 items
+     - 27 of 30 and 17 of 20, pass, the survivors as before
+
+The twelve bench runs kept their figures, and ``miss_order`` takes 3.8 s instead of 2.3 s and ends at about 31,500 of its 40,000-cycle limit. The pointer's value after a core reset is not checked at the ports, because six reads must be queued before any channel waits unpicked, and queuing them moves the pointer.
