@@ -1048,6 +1048,16 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 0
      - 0
      - passed in 33.9 min beside R3's sign-off; the DEF files of both levels equal R3's
+   * - C9
+     - both
+     - CI from a clean clone of 07b4408 (release 1.1's layout, the read-order rounds), with only PATH and an empty HOME in the environment
+     - CI
+     - -46.5
+     - -202
+     - -4.3
+     - 0
+     - 0
+     - passed in 29.5 min; the DEF files of both levels equal R2's
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option, not by hand. It holds the figures of both levels from the release run R2.
 
