@@ -67,7 +67,7 @@ The top's mutants check still fails, at 25 of 30. Of the five survivors four are
 Read order at the AXI port
 --------------------------
 
-The survivor in the refill buffer's read-request picker holds bit 2 of the rotating pointer at 0 in the compare of one channel. The specification now states the rotating order of reads on AXI and the six places ahead of the port ("Design specification", section AXI master), so ``miss_order`` ends with nine rounds that hold ``axi_arready`` low, send one miss on each of the eight channels 100 cycles apart, and compare the order of the read IDs and addresses with the rotation once the port is released. The rounds leave the pointer at 2, 4, 5, 6 and 7 with waiting channels on both sides, above or below it, so that each of channels 0 to 5 waits below the pointer by at most four in some round. The check was seen to fail on copies of the RTL with the stuck bit in every picker, in the read-request picker alone, and in the compare of each of channels 0 to 5 alone. A stuck bit in channel 6's compare is not reached, because the pointer can stand at 7 with channel 6 waiting only after a pick that the six queued reads hide, and channel 7's compare cannot change a pick.
+The survivor in the refill buffer's read-request picker holds bit 2 of the rotating pointer at 0 in the compare of one channel. Once the specification stated the rotating order of reads on AXI ("Design specification", section AXI master), ``miss_order`` gained nine rounds that hold the read address channel and compare the order of the reads with that rotation, as the testbench page describes with the cases the rounds cannot reach. The check was seen to fail on copies of the RTL with the stuck bit in every picker, in the read-request picker alone, and in the compare of each of channels 0 to 5 alone. A first version with seven rounds missed the sign-off command's mutant, whose compare lay on a channel that those rounds never left waiting below the pointer, and two rounds were added for channels 0 and 5.
 
 .. list-table::
    :header-rows: 1
@@ -77,6 +77,11 @@ The survivor in the refill buffer's read-request picker holds bit 2 of the rotat
      - level
      - bench
      - mutants
+   * - M7 (before)
+     - f2057cb
+     - top
+     - passed
+     - 25 of 30 and 17 of 20, fail; the picker mutant survives
    * - M8
      - ec10c4f
      - top
@@ -88,4 +93,10 @@ The survivor in the refill buffer's read-request picker holds bit 2 of the rotat
      - 15 of 15 items
      - 27 of 30 and 17 of 20, pass, the survivors as before
 
-The twelve bench runs kept their figures, and ``miss_order`` takes 3.8 s instead of 2.3 s and ends at about 31,500 of its 40,000-cycle limit. The pointer's value after a core reset is not checked at the ports, because six reads must be queued before any channel waits unpicked, and queuing them moves the pointer.
+M8's report reads::
+
+    PASS  design       14 of 14 items passed, 13 s
+    PASS  bench        16 of 16 items passed, 302 s
+    PASS  mutants      2 of 2 items passed, 1240 s
+
+The twelve bench runs kept their figures, and ``miss_order`` takes 3.8 s instead of 2.3 s and ends at about 31,500 of its 40,000-cycle limit.
