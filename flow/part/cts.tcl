@@ -124,6 +124,61 @@ estimate_parasitics -placement
 report_corner_slack tree
 report_clock_skew
 
+# request queue gates level with the port registers
+# The tree builder sets each request queue gate at a depth of its own. In run N32 two of the data cache's four
+# came one buffer short, which clocked their registers up to 63 ps ahead of the mean of the port registers,
+# against sign-off's port skew limit of 47.6 ps. A gate whose registers come more than 15 ps early gets buffers
+# in front of its clock pin, up to three, which also leave its enable from ls_req_valid that much more time.
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+proc gated_clock_pins {gate} {
+    set pins {}
+    set frontier [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $frontier]} {
+        set next {}
+        foreach net $frontier {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match BUF* $master]} {
+                    lappend next [[$inst findITerm Y] getNet]
+                } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+                    lappend pins [get_pins [$inst getName]/CLK]
+                }
+            }
+        }
+        set frontier $next
+    }
+    return $pins
+}
+set core_ports [get_ports {if_* ls_*}]
+set port_cells [concat \
+    [get_fanout -from [get_ports -filter "direction == input" $core_ports] -endpoints_only -only_cells] \
+    [get_fanin -to [get_ports -filter "direction == output" $core_ports] -startpoints_only -only_cells]]
+set port_clock_pins [get_pins -of_objects [lsort -unique [lmap cell $port_cells {get_full_name $cell}]] -filter "is_clock"]
+set port_mean [mean_arrival $port_clock_pins]
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {![string match u_dcache.g_queue* [$inst getName]] && ![string match u_icache.g_queue* [$inst getName]]} continue
+    set pins [gated_clock_pins $inst]
+    if {![llength $pins]} continue
+    set added 0
+    while {[set early [expr {$port_mean - [mean_arrival $pins]}]] > 15 && $added < 3} {
+        set location [lmap value [$inst getLocation] {expr {$value / double([$block getDefUnits])}}]
+        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins [get_pins [$inst getName]/CLK] -location $location \
+            -buffer_name queue_gate_delay -net_name queue_gate_clock
+        incr added
+        estimate_parasitics -placement
+    }
+    puts [format "queue gate %s: %d buffers, registers %.1f ps ahead of the port mean %.1f ps" [$inst getName] $added $early $port_mean]
+}
+
 # repair at both corners
 # Hold is repaired with a margin, since the memory inputs need 50 ps of hold at every corner. The repair after
 # routing pads the rest with delay cells, which take less area than these buffers (runs N17 and N23).
