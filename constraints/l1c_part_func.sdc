@@ -59,9 +59,16 @@ set_output_delay {*}$core_clock -max 380 $link_outputs
 set_output_delay {*}$core_clock -min 0 $link_outputs
 
 # test ports
-set test_inputs [get_ports {scan_en test_mode scan_in* bist_run}]
-set test_outputs [get_ports {scan_out* bist_done bist_fail}]
+# The scan chains pass through the top to its own scan ports without a register, so they take the core
+# ports' budget, which leaves the top its port buffer, wire and clock derates.
+set test_inputs [get_ports {scan_en test_mode bist_run}]
+set test_outputs [get_ports {bist_done bist_fail}]
+set scan_ports [get_ports {scan_in* scan_out*}]
 set_input_delay {*}$core_clock -max 380 $test_inputs
 set_input_delay {*}$core_clock -min 0 $test_inputs
 set_output_delay {*}$core_clock -max 380 $test_outputs
 set_output_delay {*}$core_clock -min 0 $test_outputs
+set_input_delay {*}$core_clock -max $core_budget [get_ports -filter "direction == input" $scan_ports]
+set_input_delay {*}$core_clock -min 0 [get_ports -filter "direction == input" $scan_ports]
+set_output_delay {*}$core_clock -max $core_budget [get_ports -filter "direction == output" $scan_ports]
+set_output_delay {*}$core_clock -min 0 [get_ports -filter "direction == output" $scan_ports]

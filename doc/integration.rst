@@ -135,17 +135,17 @@ The partition is closed against its own budgets, which matter only where it is u
    * - partition ports
      - external input and output delay
      - left inside the partition
-   * - ``if_*``, ``ls_*``
+   * - ``if_*``, ``ls_*``, ``scan_in``, ``scan_out``
      - 0.450 ns
      - 0.472 ns
-   * - ``mr_*``, ``rf_*``, ``st_*``, ``key_*``, ``ctl_*``, test ports
+   * - ``mr_*``, ``rf_*``, ``st_*``, ``key_*``, ``ctl_*``, other test ports
      - 0.380 ns
      - 0.542 ns
    * - every port in ``shift``
      - 3.0 ns
      - 6.97 ns
 
-The 450 ps on the partition's core ports are the top's 380 ps plus what the top adds in front of the partition pin: its port buffer (about 29 ps at SS), a few microns of wire (about 2 ps) and the 5% derates of the clock paths that the two levels do not share (about 40 ps), rounded to 450. "Design specification", section Budgets, gives the derivation of every budget.
+The 450 ps on the partition's core ports are the top's 380 ps plus what the top adds in front of the partition pin: its port buffer (about 29 ps at SS), a few microns of wire (about 2 ps) and the 5% derates of the clock paths that the two levels do not share (about 40 ps), rounded to 450. The scan bits pass through the top to its own scan ports, so they take the same budget. "Design specification", section Budgets, gives the derivation of every budget.
 
 Supply and bumps
 ----------------

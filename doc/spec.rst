@@ -333,7 +333,7 @@ Partition
 
 The tree builder builds the partition's tree from ``clk_core`` with a skew target of 70 ps, on BUFx4f, BUFx8 and BUFx12f cells, with half-spacing rules, balanced for the wire values of M5. A target of 30 ps left the tree no tighter and cost a third more hold buffers. The 32 memories are taken off the clock before the tree is built, because the builder would give them a macro tree of their own, clocked well ahead of the registers. Each memory's clock pin then gets a buffer of its own, of the same cell as the nearest register leaf buffer and fed from that leaf's input, beside it. Only leaves reached from the port through buffers alone are taken, so that no memory stands behind a clock gate. A memory's clock pin loads 25 fF, and two of them on one leaf broke the slew limit.
 
-The clock gates of the data cache's request queues, whose enables come straight from ``ls_req_valid``, are the super-low threshold flavour of the ICG cell. The tree reaches such a gate about 300 ps ahead of the mean, because the queue's registers have their own tree behind it, and with the regular flavour the gate's enable missed the 450 ps budget by about 2 ps (run N9). The super-low gate's enable setup is about 22 ps shorter at SS. An extra buffer ahead of the gate met the budget too (N6), but took its registers 56.7 ps after the mean of the port registers, past the port skew limit, and the super-low flavour on the instruction cache's gates as well took theirs 56 ps ahead of it (N20). The instruction cache's gates meet the budget in the regular flavour.
+The clock gates of the data cache's request queues, whose enables come straight from ``ls_req_valid``, are the super-low threshold flavour of the ICG cell. The tree reaches such a gate about 300 ps ahead of the mean, because the queue's registers have their own tree behind it, and with the regular flavour the gate's enable missed the 450 ps budget by about 2 ps (run N9). The super-low gate's enable setup is about 22 ps shorter at SS. An extra buffer ahead of the gate met the budget too (N6), but took its registers 56.7 ps after the mean of the port registers, past the port skew limit, and the super-low flavour on the instruction cache's gates as well took theirs 56 ps ahead of it (N20). The instruction cache's gates meet the budget in the regular flavour. The tree builder sets each request queue gate at a depth of its own, so after the tree a gate whose registers arrive more than 15 ps ahead of the mean of the core port registers gets up to three buffers in front of its clock pin (run N33).
 
 Each partition view session writes the mean clock arrival at the core port registers for its corner (SS, TT and FF), from the partition's clock pin, with the number of registers counted. These are the registers that a core input reaches and those that drive a core output.
 
@@ -375,7 +375,7 @@ Timing is closed at SS with 30 ps setup and 10 ps hold uncertainty and 5% OCV, 1
    * - core port input to register at the top
      - 0.542 ns
      - 0.952 - 0.380 - 0.030, counted from the mean clock arrival at the top's registers
-   * - core port input and output delay at the partition
+   * - core port and scan port input and output delay at the partition
      - 0.450 ns
      - 0.380 + about 0.029 for the top's port buffer at SS + about 0.002 of wire + about 0.040 for the 5% derates of the clock paths that the two levels do not share, rounded to 0.450
    * - core port input to request register in the partition
@@ -384,7 +384,7 @@ Timing is closed at SS with 30 ps setup and 10 ps hold uncertainty and 5% OCV, 1
    * - response register to core port in the partition
      - 0.472 ns
      - as above
-   * - partition links, test ports and reset, both sides
+   * - partition links, other test ports and reset, both sides
      - 0.380 ns
      - the specification's default port delay, at both levels
    * - AXI and message link, in and out
@@ -409,7 +409,7 @@ Timing is closed at SS with 30 ps setup and 10 ps hold uncertainty and 5% OCV, 1
      - the partitions at least 8 ps ahead in the tree step's estimate
      - half a stage of the alignment chain at SS, less 20 ps for the estimate's error against extracted wires
 
-The partition's 450 ps stands in its own constraints only. The top holds its core ports to the specification's 380 ps and times each path from its port, through its port buffer and the partition's view, to the partition's register. The 70 ps are the part of that path that the partition's own run cannot see. The partition's views carry no drivers, because the top times the partition's pins behind its own cells. The setup slack of each level is read from the sign-off runs listed in the README.
+The partition's 450 ps stands in its own constraints only. The top holds its core ports to the specification's 380 ps and times each path from its port, through its port buffer and the partition's view, to the partition's register. The 70 ps are the part of that path that the partition's own run cannot see. The partition's ``scan_in`` and ``scan_out`` bits pass through the top to its own scan ports without a register, so they take the same 450 ps in the partition's functional constraints. The partition's views carry no drivers, because the top times the partition's pins behind its own cells. The setup slack of each level is read from the sign-off runs listed in the README.
 
 Peak power is the sustained run, in which every core fetches and loads every cycle, every lookup reads all its ways, and the write-combining buffer drains at full rate. The power analysis takes the macro powers of this table, not those of the Liberty. The logic figures are the plan's estimates, and the power measured on the sustained run is given in the README.
 
