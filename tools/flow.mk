@@ -11,6 +11,9 @@ SYNTH_RUN = $(SYNTH) --run-record $(@D)/synth.run.json $(SYNTH_SCRIPT)
 # place and route: plain OpenROAD Tcl, one script per stage
 PNR_RUN = $(PNR) -threads $(THREADS) -no_init -no_splash -exit
 
+# the top's last repair, in rounds on extracted wires, is a command of laypnr's own
+export ECO_ROUNDS := tools/eco_rounds.tcl
+
 # timing views come from a session of the layout tool, one corner each
 VIEW_RUN = $(PNR_RUN)
 
