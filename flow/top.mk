@@ -64,7 +64,7 @@ $(TOP_DIR)/5_2_route.odb $(TOP_DIR)/5_2_route.drc.rpt &: $(TOP_DIR)/stamps/5_2_r
 	$(TOP_LAYOUT_ENV) $(PNR_RUN) flow/top/route.tcl 2>&1 | tee $(TOP_DIR)/5_2_route.log > /dev/null
 
 # repair on extracted wires, with only the touched nets routed again
-TOP_ECO_INPUTS := $(TOP_DIR)/5_2_route.odb $(TOP_SDC) flow/top/eco.tcl $(TOP_CORNER_SCRIPTS) flow/top.mk
+TOP_ECO_INPUTS := $(TOP_DIR)/5_2_route.odb $(TOP_SDC) flow/top/eco.tcl $(ECO_ROUNDS) $(TOP_CORNER_SCRIPTS) flow/top.mk
 $(eval $(call stamp,$(TOP_DIR)/stamps/6_final.sha,$(TOP_ECO_INPUTS),))
 
 $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.drc.rpt &: $(TOP_DIR)/stamps/6_final.sha

@@ -216,17 +216,21 @@ puts "eco: $touched nets touched"
 
 # the router goes on from the wires that are left
 global_route -end_incremental
+global_connect
+if {$touched} {
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+}
+global_connect
+
+# rounds of repair on extracted wires
+# Each round repairs setup, hold and the limits on freshly extracted wires, routes the changed nets and is kept
+# only if it gains. The command is the layout tool's own, so it stands in the tool's folder.
+source $::env(ECO_ROUNDS)
+
 filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* \
     FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
-if {$touched} {
-    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $out/6_final.drc.rpt -verbose 1
-} else {
-    # the copy keeps the routed report's time, which would leave this stage older than its stamp
-    file copy -force $out/5_2_route.drc.rpt $out/6_final.drc.rpt
-    file mtime $out/6_final.drc.rpt [clock seconds]
-}
-global_connect
+drt::check_drc -output_file $out/6_final.drc.rpt
 
 # placement regions
 # The regions only guide placement. Where a partition's drop-point region meets a memory's select region
