@@ -1058,6 +1058,106 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 0
      - 0
      - passed in 29.5 min; the DEF files of both levels equal R2's
+   * - N32
+     - part
+     - N31's placement, then a whole global route after the repair at global route (scratch, on 00d41b6's partition scripts without the queue gates and scan budgets)
+     - sign-off slack, electrical, clocks
+     - +29.1
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - no congestion marker after either route; 63.1% at placement; sign-off setup +31.1, hold +10.1, clocks FAIL on port skew (63.4 ps, queue 3's registers of the data cache, 77 of 1,833 over)
+   * - T35
+     - top
+     - the top flow of e16330e on N32's views (scratch)
+     - route
+     - -38.8
+     - -1,311
+     - -1.3
+     - 0
+     - 0
+     - before the ECO: setup -40.3, hold -1.3
+   * - E1
+     - top
+     - rounds of repair on extracted wires, 3 rounds, on the routed top of release 1.1 (T30, rebuilt from e16330e; scratch)
+     - ECO
+     - -22.4
+     - -0.40 ns
+     - +2.4
+     - 0
+     - 0
+     - from -46.5, hold from -9.6 (slow) and -4.3 (fast); remaining: scan_out[9], March test compare, the write-combining buffer and core ports
+   * - E2
+     - top
+     - E1 with up to 10 rounds (scratch)
+     - ECO
+     - -22.4
+     - -76
+     - +2.5
+     - 0
+     - 0
+     - 6 rounds kept, the 7th changed nothing; remaining: scan_out[9] -22.4, u_bist.mismatch[1] -6.5, core1_if_rsp_data[37] -0.6
+   * - E3
+     - top
+     - the rounds on T35 (scratch)
+     - ECO
+     - -29.2
+     - -1,663
+     - +10.5
+     - 0
+     - 0
+     - 3 rounds
+   * - E4
+     - top
+     - E3 with rounds for any gain (scratch)
+     - ECO
+     - -27.9
+     - -1,585
+     - +10.5
+     - 0
+     - 0
+     - 5 rounds kept, the 6th undone for too little gain
+   * - N33
+     - part
+     - N32 with the request-queue gates leveled after the tree and the scan ports at 450 ps (00d41b6, b271ce4)
+     - sign-off slack, clocks
+     - +33.3
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - queue 3's gate took one buffer; sign-off setup +17.4, hold +10.5, port skew 36.6 ps (clocks PASS)
+   * - T36
+     - top
+     - the top flow of d6d629f on N33's views
+     - sign-off slack
+     - -22.4
+     - -1.01 ns
+     - +5.1
+     - 0
+     - 0
+     - before the ECO -52.0 and hold -35.2; sign-off slack check: setup -33.5 on 40 endpoints (-0.23 ns), hold -1.2 on 2 (core3_if_req_addr[8])
+   * - T37
+     - top
+     - T36 with rounds for any gain (scratch)
+     - ECO
+     - -22.4
+     - -0.80 ns
+     - +5.1
+     - 0
+     - 0
+     - 4 rounds kept; not kept
+   * - C10
+     - both
+     - CI from a clean clone of fec57db, with only PATH and an empty HOME in the environment
+     - CI
+     - -22.8
+     - -1,040
+     - +5.3
+     - 0
+     - 0
+     - passed in 34.3 min beside R4's sign-off; the DEF files of both levels equal R4's, N33's and T36's
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option, not by hand. It holds the figures of both levels from the release run R2.
 
@@ -1105,4 +1205,4 @@ Records:
    * - ``signoff_6to1.rst``
      - the sign-off runs S4, S4P, S4D and S5 on the 6:1 outline, and what they left open
    * - ``signoff_closure.rst``
-     - the partition's port skew, hold pads, port buffers and tag memory cuts, the top's March test select, test-enable slew and port buffers, and the core-input hold that stays open
+     - the partition's port skew, hold pads, port buffers and tag memory cuts, the top's March test select, test-enable slew and port buffers, the core-input hold that stays open, every partition port buffered, the request-queue gates leveled and the top's rounds of repair on extracted wires

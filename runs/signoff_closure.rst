@@ -418,3 +418,68 @@ While the N28 change was being written into N29, the line that buffers the parti
     FAIL  utilization l1c_part     62.5% of cells, taps and macros over the core, target 63%
 
 The top's other checks that had ended passed. Its clocks, DRC, constraints, exceptions and mutants checks had not ended when the run was stopped, so that the work could be committed in time. The change would have cost the partition its SIGNOFF PASS and the utilization target, both through the output buffers that the same change had lost, so it was reverted (07b4408) and the layout stays that of release 1.1. The next attempt is the input buffering of N29 together with the output buffers, with the overflow of N30 and N31 removed at its cause, which would also restore the utilization and let the request-queue registers' skew be read again.
+
+Every port buffered, and rounds of repair on extracted wires
+------------------------------------------------------------
+
+N32 took N31's placement, with every used input and output buffered at its pin, and routed it again globally after the repair, as a whole. The incremental route after the repair had left the vertical edge at the mouth of the first data cache channel at the row gap (x 172.7 um, y 55.3 um) at 17 wires for the 16 that the report gave. The router's own summary of that route said that each of its 36 edges over the adjusted capacity still had free tracks, so the report's capacity is the adjusted one, and the flow's check is stricter than its comment claimed. The whole route ended with no edge over even the adjusted capacity, and stored no congestion marker. The router had, however, written its earlier route's markers into the new report file, which the check then read as an overflow. The check now counts each route's markers in the database as the route ends, clears them before the next route, and takes a route that stores none as clean.
+
+N32 passed sign-off's slack and electrical checks, but its port skew was 63.4 ps:
+
+::
+
+    fail port_skew/func/SS/clk_core: 0.063367 ns (at most 0.0476), u_dcache.g_queue[3].entry_request[59]$_DFF_P_/CLK at 0.3194, mean 0.3828; 77 of 1833 port registers over
+
+The clock paths of the data cache's four request queues showed the cause. In release 1.1 the gates of queues 1 to 3 hung one buffer below a third-level tree buffer. In N32 the tree builder hung the gates of queues 0 and 3 straight on a third-level buffer about 80 um away, and queue 3's registers came up to 63 ps early. N33 levels the queue gates after the tree. A gate whose registers arrive more than 15 ps ahead of the mean of the core port registers, in the tree step's estimate, gets a buffer in front of its clock pin, up to three. In N33 only queue 3's gate needed one. Sign-off's clocks check then passed, with a port skew of 36.6 ps.
+
+N33 also gives the partition's ``scan_in`` and ``scan_out`` the 450 ps budget of its core ports. These bits pass through the top to its own scan ports without a register, and the top's ``scan_out[9]`` missed setup by 22.4 ps on the partition's own path to its pin (E2), with 52 ps of buffer and wire at the top.
+
+At the top the ECO stage now ends with rounds of repair on extracted wires. Each round repairs setup, hold and the limits, routes the changed nets and is kept only if it gains. The probes E1 to E4 ran them on routed tops in a work folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - layout
+     - rounds
+     - setup before
+     - setup after
+     - hold before
+     - hold after
+   * - E1
+     - release 1.1 (T30)
+     - 3
+     - -46.5
+     - -22.4
+     - -9.6
+     - +2.4
+   * - E2
+     - release 1.1 (T30)
+     - up to 10, 6 kept
+     - -46.5
+     - -22.4
+     - -9.6
+     - +2.5
+   * - E3
+     - T35, on N32's views
+     - 3
+     - -40.3
+     - -29.2
+     - -1.3
+     - +10.5
+   * - E4
+     - T35, rounds for any gain
+     - 5 kept
+     - -40.3
+     - -27.9
+     - -1.3
+     - +10.5
+
+Slack is the flow's, on extracted wires, in ps, setup at SS and hold at the worse corner. Every round ended with no router violation. The rounds stop at about -22 ps, where the worst paths are the partitions' scan outputs, the March test engine's data to the buffer memories and core outputs that carry hold buffers. T36 is the whole top flow on N33's views with the rounds in the ECO stage. Its existing repairs took it from -52.0 ps of setup and -35.2 ps of hold to -22.7 and +5.0, and the rounds to -22.4 and +5.1. Sign-off's slack check of T36 read:
+
+::
+
+    fail setup/func/SS: -0.033478 ns (at least 0), g_part[0].u_part/st_data[0] to g_link_drop[0].store_data[0]$_DFF_P_/D; 40 of 44768 endpoints miss, by 0.2295 ns in all
+    fail hold/func/FF: -0.001154 ns (at least 0), core3_if_req_addr[8] to g_part[3].u_part/if_req_addr[8]; 2 of 44722 endpoints miss, by 0.002279 ns in all
+
+The worst setup path is partition 0's store link into its drop registers. The placer puts them at x = 750 um, under partition 3 and beside the write-combining buffer's intake, so the link crosses about 650 um of band in one cycle. Held nearer the partition they had cost other paths of the band more (T19 to T26, section Drop-point registers on the links). T37 repeated T36 with rounds for any gain, and ended at the same -22.4 ps in the flow with less total negative slack (-0.80 against -1.01 ns), so it was not kept.
