@@ -1167,7 +1167,7 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - -1.2
      - 0
      - 0
-     - rebuilt N33 and T36 to the same DEF files; partition SIGNOFF PASS (27 checks; setup +17.4, hold +10.5, port skew 36.6 ps, drop 0.484%, 104.4 mW, utilization 62.6%, mutants 27 of 30 and 17 of 20); top slack open (setup on 40 endpoints, hold on 2 at FF), and every other top check that had ended passed (design, size, placement, routing, grid, macros, LVS, equivalence, rtl, structure, crossings, clocks, corners, parasitics, electrical, constraints, power, drop, bench, coverage, gate-level simulation); DRC, exceptions, mutants, levels and goals had not ended when the work was committed
+     - rebuilt N33 and T36 to the same DEF files; partition SIGNOFF PASS (27 checks; setup +17.4, hold +10.5, port skew 36.6 ps, drop 0.484%, 104.4 mW, utilization 62.6%, mutants 27 of 30 and 17 of 20); top slack open (setup on 40 endpoints, hold on 2 at FF), top SIGNOFF OPEN with 28 checks passed and slack alone open (DRC on 382 of 1,908 windows, drop 1.220%, 464.6 mW, port skew 15.5 ps, mutants 26 of 30 and 17 of 20); the top's run of the command took 136 min, and the own scripts of this run were still running when the work was committed (R4S ran them on a copy)
    * - R4S
      - both
      - the project's own sign-off scripts (make signoff-scripts) on a copy of R4's build, with R4's sign-off netlists, parasitics and power
@@ -1177,7 +1177,7 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - +7.0
      - 
      - 
-     - flat timing, functional mode: setup -45.5 on 518 endpoints, worst inside a partition; shift mode: -26.4 on 2 (rst_core_n into reset synchronizers); hold +7.0 in both; scan shift, four-state reset, March test (with its stuck-bit refusals), targets (utilization 62.6%, SLVT 7.0% and 11.1%), grid report pass, and the own drop run passes in the partition (0.411% and 0.271%) and on the top's VDD (0.693%); its top VSS run had not ended
+     - flat timing, functional mode: setup -45.5 on 518 endpoints, worst inside a partition; shift mode: -26.4 on 2 (rst_core_n into reset synchronizers); hold +7.0 in both; scan shift, four-state reset, March test (with its stuck-bit refusals), targets (utilization 62.6%, SLVT 7.0% and 11.1%), grid report pass, and the own drop run passes in the partition (0.411% and 0.271%) and at the top (0.693% and 0.710%)
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option, not by hand. It holds the figures of both levels from the release run R2.
 

@@ -484,13 +484,14 @@ Slack is the flow's, on extracted wires, in ps, setup at SS and hold at the wors
 
 The worst setup path is partition 0's store link into its drop registers. The placer puts them at x = 750 um, under partition 3 and beside the write-combining buffer's intake, so the link crosses about 650 um of band in one cycle. Held nearer the partition they had cost other paths of the band more (T19 to T26, section Drop-point registers on the links). T37 repeated T36 with rounds for any gain, and ended at the same -22.4 ps in the flow with less total negative slack (-0.80 against -1.01 ns), so it was not kept.
 
-Run R4 (``make signoff`` from a clean clone of fec57db) rebuilt N33 and T36 to the same DEF files. The partition's run ended in SIGNOFF PASS, and the top's slack check read what T36's had. The top's DRC, exceptions, mutants, levels and goals checks had not ended when the work was committed. The project's own scripts ran on a copy of R4's build (R4S):
+Run R4 (``make signoff`` from a clean clone of fec57db) rebuilt N33 and T36 to the same DEF files. The partition's run ended in SIGNOFF PASS, and the top's slack check read what T36's had. The top's run ended in SIGNOFF OPEN with slack alone open. The project's own scripts ran on a copy of R4's build (R4S):
 
 ::
 
     SIGNOFF PASS l1c_part: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
     OPEN  slack        33 of 36 items passed, 1372 s
     PASS  clocks       16 of 16 items passed, 6129 s
+    SIGNOFF OPEN l1c_top (not signed off): 28 passed; open: slack; not applicable: lock, frozen, antenna, faults, record
     FLAT func slow setup wns_ns -0.0455 tns_ns -5.6163 failing 518 partition_wns_ns -0.0455
     FLAT shift slow setup wns_ns -0.0264 tns_ns -0.0457 failing 2 partition_wns_ns -0.0264
     FLAT func fast hold wns_ns 0.0070 tns_ns 0.0000 failing 0 partition_wns_ns 0.0105
