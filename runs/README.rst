@@ -1158,6 +1158,16 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 0
      - 0
      - passed in 34.3 min beside R4's sign-off; the DEF files of both levels equal R4's, N33's and T36's
+   * - T38
+     - top
+     - dcdaed4 with the partition views' reset check disabled and the top's share of the reset bound ending at the partition pins at 832 ps (scratch)
+     - ECO
+     - -57.2
+     - -4.14 ns
+     - +6.9
+     - 0
+     - 0
+     - the reset nets met their bound, but the timing-driven placement moved the whole top: routed -31.0 ps and -6.46 ns against T36's -22.7 and -0.87, with the March test data to the refill memory (-57.2 ps) and the message receiver's inputs (-41.8 ps) worst after the rounds; not kept
    * - R4
      - both
      - make signoff (SIGNOFF_FLAGS=--record) from a clean clone of fec57db with an empty build

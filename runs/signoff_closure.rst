@@ -495,3 +495,50 @@ Run R4 (``make signoff`` from a clean clone of fec57db) rebuilt N33 and T36 to t
     FLAT func slow setup wns_ns -0.0455 tns_ns -5.6163 failing 518 partition_wns_ns -0.0455
     FLAT shift slow setup wns_ns -0.0264 tns_ns -0.0457 failing 2 partition_wns_ns -0.0264
     FLAT func fast hold wns_ns 0.0070 tns_ns 0.0000 failing 0 partition_wns_ns 0.0105
+
+Flat timing across the hierarchy
+--------------------------------
+
+The flat timing of R4S times both netlists together, on sign-off's parasitics of R4, with the top's constraints. Its worst path in the shift mode, and the worst but one in the functional mode, is the reset into partition 3's first synchronizer stage:
+
+::
+
+    Startpoint: rst_core_n (input port clocked by clk_core)
+    Endpoint: g_part[3].u_part/u_reset_sync.reset_stage1$_DFF_P_
+                   380.0  382.8 ^ input external delay
+      13.4   77.2   64.0  482.3 ^ rebuffer32780/Y (BUFx3_ASAP7_75t_R)
+      14.7   85.4   83.9  566.2 ^ load_slew29136/Y (BUFx3_ASAP7_75t_R)
+      22.0  123.2   91.0  811.3 ^ load_slew30802/Y (BUFx3_ASAP7_75t_R)
+      14.5   30.8   76.4  887.7 ^ rebuffer1782/Y (BUFx12f_ASAP7_75t_R)
+       2.5   25.5   56.5  944.2 ^ g_part[3].u_part/input7531/Y (BUFx2_ASAP7_75t_R)
+                   952.0  952.0   max_delay
+                   -33.6  918.4   library setup time
+                          -26.4   slack (VIOLATED)
+
+Both levels bound ``rst_core_n`` by one core period without clock latency. At the top each partition is its timing view, and the view puts a setup check from ``clk_core`` on the reset pin that subtracts the partition's own clock latency. In a session on R4's top database with the slow view and no parasitics, that check added 261 ps to the required time at each partition's reset pin, where the partition's own share is 91 ps (its input buffer and the synchronizer's setup). The top thus read about 650 ps of slack there, and its repairs left the reset net on BUFx2 and BUFx3 cells of 64 to 91 ps each across the strip. The top's own slack check passes this path on that credit; only flat timing counts it in full.
+
+The fix disables the view's check on the reset pin and ends the top's share of the bound at the partition pins, 120 ps short of the period. In T38, on dcdaed4 with that change alone, the reset nets met their bound, but the timing-driven placement then moved the whole top: the flow's setup after routing was -31.0 ps and -6.46 ns in all, against -22.7 ps and -0.87 ns in T36, and -57.2 ps after the rounds, on the March test data into the refill memory. The change was not kept.
+
+The worst path in the functional mode is a core input into a partition's index stage:
+
+::
+
+    Startpoint: core1_ls_req_addr[13] (input port clocked by clk_core)
+    Endpoint: g_part[1].u_part/u_dcache.g_pair[1].u_pair/copy_mixed[8]$_DFF_P_
+                   836.7  836.7   clock network delay (propagated)
+                   380.0 1216.7 v input external delay
+       0.7   11.1   28.6 1247.5 v port_buffer34363/Y (BUFx2_ASAP7_75t_R)
+       1.4   16.8   40.8 1288.4 v hold59488/Y (BUFx4_ASAP7_75t_R)
+       1.0   12.9   32.2 1320.6 v hold59489/Y (BUFx2_ASAP7_75t_R)
+       1.1   13.1   30.8 1351.4 v hold60633/Y (BUFx2_ASAP7_75t_R)
+       3.6   26.6   38.7 1390.1 v g_part[1].u_part/input7358/Y (BUFx2_ASAP7_75t_R)
+      25.0   73.4   45.8 1435.9 v g_part[1].u_part/rebuffer9205/Y (BUFx3_ASAP7_75t_SL)
+       0.6   19.0   51.2 1487.1 v g_part[1].u_part/u_dcache.g_pair[1].u_pair/hold19643/Y (HB1xp67_ASAP7_75t_R)
+       0.8   19.4   36.0 1523.2 v g_part[1].u_part/u_dcache.g_pair[1].u_pair/hold21249/Y (HB1xp67_ASAP7_75t_R)
+       4.1   29.1   42.6 1565.8 v g_part[1].u_part/u_dcache.g_pair[1].u_pair/hold16131/Y (BUFx2_ASAP7_75t_R)
+       2.8   40.5   65.9 1631.7 v g_part[1].u_part/u_dcache.g_pair[1].u_pair/_3131_/Y (AO32x1_ASAP7_75t_R)
+       7.0   52.8   61.8 1693.5 ^ g_part[1].u_part/u_dcache.g_pair[1].u_pair/_3132_/Y (XOR2x2_ASAP7_75t_L)
+                   768.0 1720.0   clock network delay (propagated)
+                          -45.5   slack (VIOLATED)
+
+The path carries hold buffers at both levels, three at the top (104 ps at SS) and three inside the partition (130 ps). Its input delay counts from a register that the top's constraints pick as the one nearest the mean clock arrival. Timed flat, that choice runs over the partitions' registers too, and picked one in partition 3 (``u_dcache.miss_addr[25]``, 836.7 ps late at SS). The top's own sign-off picks ``u_wcb.g_intake[2].u_intake.g_line[1].data[37]``, as the specification's budgets intend. A probe on R4's flat netlists with that pin as the reference for every core port moved the miss across the window rather than removing it: the core inputs read -1.9 ps, and the core outputs -39.7 ps (``core1_if_req_ready``). So the miss is the window between setup at SS and hold at FF on the core ports, with the clock variation between the band and the partitions, that the top's own checks also show. The boundary register stage at the core ports would widen it. The flat script's reference choice differs from the specification's and stays as it is; this is listed in the README.
