@@ -136,11 +136,11 @@ Findings R1 to R14 come from the design review of the first architecture, which 
      - serious
      - The specification's own load per partition (49.6 mW of macros and the measured logic, about 58.8 mW) is only about 1.8 times below sign-off's Liberty-based 104 mW, so the grid of the first pass would read about 1.9% even at that power, and a pending row could not stand in for a weak grid.
      - Peak power for the grid is the macros at the specification's powers plus the measured logic. The grid is to be fixed at the cause of the threefold gap between the bare-grid run and sign-off, with margin.
-     - the sign-off ``ir`` check at both levels; the project's own drop run at the specification's power is not yet written
+     - the sign-off ``ir`` check at both levels; the project's own drop run at the specification's power (``make signoff-drop``, runs D2 and R4S)
    * - V5
      - moderate
      - The bump script rounds the die height over 50 um, so a 175 um die gets three bump rows and 37 um of edge with no bump, and the end columns sit 31.5 um in from the ends. S3's worst node already lies west of the first bump column.
-     - The bump counts are to be rounded up, with the outer bumps within 25 um of every edge. The bump script still rounds to the nearest count, which on the 1,059.264 um die leaves the end columns 29.6 um in from the ends.
+     - The bump counts are to be rounded up, with the outer bumps within 25 um of every edge. The bump script rounds the counts up, which on the 1,059.264 um die puts the end columns 4.6 um in from the ends.
      - the bump table of "Power grid as built"; the sign-off ``ir`` check at the top
    * - L1
      - serious

@@ -647,4 +647,4 @@ Known risks
 RTL freeze
 ----------
 
-The RTL is frozen at commit 8b44c81. The first full pass (both levels routed to GDS and run through the sign-off command, recorded in ``runs/``) called for three RTL changes, all made before the freeze: the drop-point registers on the key link and the sweep controls (a setup miss of 44 ps on the key words to partition 3), one bank of key-word registers for each pair of partitions (1,588 router violations over a buffer memory with a bank for each partition), and a constant select for each seed word of the message link (four bench runs failed on the mutation check's reading of the RTL). The top's setup misses on its core ports in S3 came from its clock tree and the partition's input paths, not from logic depth. Any later RTL change needs a reason from a report, a review or a failing test, and is recorded in ``runs/`` with that reason. One such change followed on the 6:1 outline: the buffer macros' march-test select registers (commit a38de51, see Scan and BIST), for the top's worst setup path in T14 (``signoff_closure.rst``). A second followed after the release run R1: the register stage on each partition's store link and miss channels at its drop point, which the plan had placed there and the RTL had left out, for the top's setup misses in R1, where 1,093 of the 1,242 failing endpoints lay behind a partition's ``st_valid`` and the worst (-135.2 ps) behind a miss channel (finding L5 of the design review; the runs record *Closing the sign-off misses of S4 and S5*, section *Drop-point registers on the links*).
+The RTL is frozen at commit 8b44c81. The first full pass (both levels routed to GDS and run through the sign-off command, recorded in ``runs/``) called for three RTL changes, all made before the freeze: the drop-point registers on the key link and the sweep controls (a setup miss of 44 ps on the key words to partition 3), one bank of key-word registers for each pair of partitions (1,588 router violations over a buffer memory with a bank for each partition), and a constant select for each seed word of the message link (four bench runs failed on the mutation check's reading of the RTL). The top's setup misses on its core ports in S3 came from its clock tree and the partition's input paths, not from logic depth. Any later RTL change needs a reason from a report, a review or a failing test, and is recorded in ``runs/`` with that reason. The refill channel addresses were numbered from 0 for the top's rtl check (commit 765346c, proved equal to the frozen RTL). A second change followed on the 6:1 outline: the buffer macros' march-test select registers (commit a38de51, see Scan and BIST), for the top's worst setup path in T14 (``signoff_closure.rst``). A third followed after the release run R1: the register stage on each partition's store link and miss channels at its drop point, which the plan had placed there and the RTL had left out, for the top's setup misses in R1, where 1,093 of the 1,242 failing endpoints lay behind a partition's ``st_valid`` and the worst (-135.2 ps) behind a miss channel (finding L5 of the design review; the runs record *Closing the sign-off misses of S4 and S5*, section *Drop-point registers on the links*).

@@ -137,7 +137,7 @@ The sign-off command's mutation check leaves some mutants alive. Those below wer
      - With fault-free macros the last read of the test matches, so a test that skips that read or ends before its compare gives the same result. Only a faulty macro at the last address would show it, and the bench's macros are fault-free.
    * - ``l1c_top.sv``, the miss channel registers in ``g_link_drop``: ``held`` stuck at 0, or ready set from ``taken`` alone (not yet drawn by the check's sample)
      - top
-     - Equivalent at the ports. A register holds a request only while its refill channel is busy, and no input sequence reaches that case: a channel is ready again two cycles after its last delivery, and the partition sends its next request on the channel at least seven cycles after that delivery. After a core reset the partition's ports stay closed until its first rekey. A bench run with the refill's ready held low every other cycle, in a copy of the RTL that was not kept, exercised the case on 3,314 cycles, and with ``held`` stuck at 0 every run failed.
+     - Equivalent at the ports. A register holds a request only while its refill channel is busy, and no input sequence reaches that case: a channel is ready again two cycles after its last delivery, and the partition sends its next request on the channel at least seven cycles after that delivery. After a core reset the partition's ports stay closed until its first rekey. A bench run with the refill's ready held low every other cycle, in a copy of the RTL that was not kept, exercised the case on 3,314 cycles, and with ``held`` stuck at 0 every run failed. That run has no row in the runs table.
    * - ``l1c_refill.sv:508``, a partition's refill drop registers loaded in every cycle (control)
      - top
      - Equivalent. The partition reads those registers only in a cycle marked by ``rf_valid``, whose register keeps its own condition.

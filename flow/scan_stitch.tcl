@@ -1,5 +1,4 @@
-# Chains are stitched by location after the first global placement. scan_chains maps each
-# clock port to the indices of its own scan_in and scan_out bits, so no chain mixes domains.
+# scan_chains gives each clock port its own scan_in and scan_out bits, so no chain mixes domains
 set scan_block [ord::get_db_block]
 
 proc clock_source {net} {

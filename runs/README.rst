@@ -18,7 +18,7 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - area
    * - 1
      - part
-     - partition RTL 195bbf9, scripts of 08:33
+     - partition RTL 195bbf9, scripts from before this history
      - placement
      - +56.4
      - 0
@@ -28,7 +28,7 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 30,827 um2 core, 59.2%
    * - 1
      - top
-     - first top RTL, scripts of 08:33
+     - first top RTL, scripts from before this history
      - placement
      - +35.2
      - 0
@@ -1017,7 +1017,7 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - -1.9
      - 0
      - 0
-     - rebuilt N29 and T34 to the same DEF files; partition SIGNOFF FAIL on port skew alone (48.5 ps against 47.6 on two request-queue registers; setup +39.4, hold +6.2, drop 0.484%, 104.4 mW, mutants 27 of 30 and 17 of 20); top slack open (setup on 15 band endpoints, hold on 19 core inputs at FF), and the 20 other top checks that had ended passed; clocks, DRC, constraints, exceptions and mutants had not ended when the run was stopped to land the work; own scripts: scan shift, four-state reset and March test pass, flat timing fails (setup -67.6, hold +3.6), targets fail on the partition's utilization (62.5% against 63%); not kept (07b4408)
+     - rebuilt N29 and T34 to the same DEF files; partition SIGNOFF FAIL on port skew alone (48.5 ps against 47.6 on two request-queue registers; setup +39.4, hold +6.2, drop 0.484%, 104.4 mW, mutants 27 of 30 and 17 of 20); top slack open (setup on 15 band endpoints, hold on 19 core inputs at FF), and the 20 other top checks that had ended passed; clocks, DRC, constraints, exceptions and mutants had not ended when the run was stopped; own scripts: scan shift, four-state reset and March test pass, flat timing fails (setup -67.6, hold +3.6), targets fail on the partition's utilization (62.5% against 63%); not kept (07b4408)
    * - M8
      - top
      - the sign-off command's design, bench and mutants checks on ec10c4f (the read-order rounds of miss_order)
@@ -1177,7 +1177,7 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - -1.2
      - 0
      - 0
-     - rebuilt N33 and T36 to the same DEF files; partition SIGNOFF PASS (27 checks; setup +17.4, hold +10.5, port skew 36.6 ps, drop 0.484%, 104.4 mW, utilization 62.6%, mutants 27 of 30 and 17 of 20); top slack open (setup on 40 endpoints, hold on 2 at FF), top SIGNOFF OPEN with 28 checks passed and slack alone open (DRC on 382 of 1,908 windows, drop 1.220%, 464.6 mW, port skew 15.5 ps, mutants 26 of 30 and 17 of 20); the top's run of the command took 136 min, and the own scripts of this run were still running when the work was committed (R4S ran them on a copy)
+     - rebuilt N33 and T36 to the same DEF files; partition SIGNOFF PASS (27 checks; setup +17.4, hold +10.5, port skew 36.6 ps, drop 0.484%, 104.4 mW, utilization 62.6%, mutants 27 of 30 and 17 of 20); top slack open (setup on 40 endpoints, hold on 2 at FF), top SIGNOFF OPEN with 28 checks passed and slack alone open (DRC on 382 of 1,908 windows, drop 1.220%, 464.6 mW, port skew 15.5 ps, mutants 26 of 30 and 17 of 20); the top's run of the command took 136 min, and the run was stopped in the own scripts' flat timing, which R4S ran in full on a copy of its build
    * - R4S
      - both
      - the project's own sign-off scripts (make signoff-scripts) on a copy of R4's build, with R4's sign-off netlists, parasitics and power

@@ -62,12 +62,12 @@ Run M5 repeated the top's checks on commit a44fa99. Its bench and coverage check
 
 Run M6 repeated the top's checks on commit a38de51, which gives each buffer memory a registered copy of the March test select, on the bench with the added victim patterns. Every bench run passed, coverage was 99.3% of lines and 99.0% of branches, and the mutants check caught 25 of 30 and 16 of 20, with the same survivors as M2.
 
-The top's mutants check still fails, at 25 of 30. Of the five survivors four are equivalent at the top's ports, and one changes only which of several waiting miss channels is read first on AXI, an order the specification leaves free. The partition's three survivors are equivalent through the top. The reasons are given for each in the testbench page (``doc/testbench.rst``), and the top's check stands in ``signoff/pending``.
+In M6 the top's mutants check failed at 25 of 30. Of the five survivors four are equivalent at the top's ports, and one changed only which of several waiting miss channels is read first on AXI, an order the specification then left free. The partition's three survivors are equivalent through the top. The reasons are given for each in the testbench page (``doc/testbench.rst``). The read-order survivor is caught by the read-order rounds below (M8).
 
 Read order at the AXI port
 --------------------------
 
-The survivor in the refill buffer's read-request picker holds bit 2 of the rotating pointer at 0 in the compare of one channel. Once the specification stated the rotating order of reads on AXI ("Design specification", section AXI master), ``miss_order`` gained nine rounds that hold the read address channel and compare the order of the reads with that rotation, as the testbench page describes with the cases the rounds cannot reach. The check was seen to fail on copies of the RTL with the stuck bit in every picker, in the read-request picker alone, and in the compare of each of channels 0 to 5 alone. A first version with seven rounds missed the sign-off command's mutant, whose compare lay on a channel that those rounds never left waiting below the pointer, and two rounds were added for channels 0 and 5.
+The survivor in the refill buffer's read-request picker holds bit 2 of the rotating pointer at 0 in the compare of one channel. Once the specification stated the rotating order of reads on AXI ("Design specification", section AXI master), ``miss_order`` gained nine rounds that hold the read address channel and compare the order of the reads with that rotation, as the testbench page describes with the cases the rounds cannot reach. The check was seen to fail on copies of the RTL with the stuck bit in every picker, in the read-request picker alone, and in the compare of each of channels 0 to 5 alone. These bench runs on copies of the RTL have no row in the runs table. A first version with seven rounds missed the sign-off command's mutant, whose compare lay on a channel that those rounds never left waiting below the pointer, and two rounds were added for channels 0 and 5.
 
 .. list-table::
    :header-rows: 1

@@ -52,10 +52,18 @@ Congestion
 
 At 380 ps the new outline routed at once (N1). The 450 ps port budget made the placer pull the request copies toward the north pins, and the overflow of N2 and N3 sat where each data-cache channel meets the row gap:
 
-::
+.. list-table::
+   :header-rows: 1
 
-    capacity:15 usage:16 congestion:2   bbox = (172.7100, 62.1300) - (173.2800, 62.7000)
-    capacity:26 usage:27 congestion:1   bbox = (213.1800, 59.2800) - (213.7500, 59.8500)
+   * - gcell edge (um)
+     - tracks
+     - wires
+   * - (172.71, 62.13) to (173.28, 62.70)
+     - 15
+     - 16
+   * - (213.18, 59.28) to (213.75, 59.85)
+     - 26
+     - 27
 
 A wider row gap (N3) moved the overflow into the channel mouth, and a lower placement density with the routing estimate (N4) cleared the mouths. N4's remaining edges lay at the south pins, which the 42 um clearance had packed toward its west end, and under the key region. With 36 um of clearance (the memory and its halo end 35.25 um inside the west partition) and the pins at least two tracks apart, N5 routed with no edge over.
 

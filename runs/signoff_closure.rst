@@ -24,11 +24,7 @@ Only the data cache's four gates now take the super-low flavour. The instruction
 Partition hold, area and routing
 --------------------------------
 
-The hold margin after routing went from 10 to 12 ps, since S5 read hold at +0.6 ps where the flow read +10.1 ps. Padded with buffers, the extra margin took the partition past its 63% (N11 at 20 ps, 63.7%; N12 at 15 ps, 63.5%; N17 at 12 ps, 63.5%). The repair after routing now pads hold with the kit's delay cells (HB1 to HB4), which the flow otherwise bars with the other small cells, and the repairs after the tree and at global route pad with buffers at 10 ps and not at all. With delay cells in every stage, two runs of four (N21 and N22) ended with gcell edges over their tracks at global route, and with buffers after the tree at 10 ps the mouth of the first data cache channel at the row gap ended one track over after repair (N24 and N25):
-
-::
-
-    capacity:20 usage:21 congestion:1   bbox = (169.8600, 60.4200) - (170.4300, 60.9900)     (N24)
+The hold margin after routing went from 10 to 12 ps, since S5 read hold at +0.6 ps where the flow read +10.1 ps. Padded with buffers, the extra margin took the partition past its 63% (N11 at 20 ps, 63.7%; N12 at 15 ps, 63.5%; N17 at 12 ps, 63.5%). The repair after routing now pads hold with the kit's delay cells (HB1 to HB4), which the flow otherwise bars with the other small cells, and the repairs after the tree and at global route pad with buffers at 10 ps and not at all. With delay cells in every stage, two runs of four (N21 and N22) ended with gcell edges over their tracks at global route, and with buffers after the tree at 10 ps the mouth of the first data cache channel at the row gap ended one track over after repair (N24 and N25). In N24 that edge, from (169.86, 60.42) to (170.43, 60.99) um, held 21 wires on 20 tracks.
 
 M3 now keeps 15% of its tracks back for pin access, in place of 20%. N26 routed with no edge over and no router violation at 62.8%.
 
@@ -417,7 +413,7 @@ While the N28 change was being written into N29, the line that buffers the parti
     fail port_skew/func/SS/clk_core: 0.048534 ns (at least 0.0476), u_dcache.g_queue[2].entry_request[101]$_DFF_P_/CLK at 0.3698, mean 0.4183; 2 of 1833 port registers over
     FAIL  utilization l1c_part     62.5% of cells, taps and macros over the core, target 63%
 
-The top's other checks that had ended passed. Its clocks, DRC, constraints, exceptions and mutants checks had not ended when the run was stopped, so that the work could be committed in time. The change would have cost the partition its SIGNOFF PASS and the utilization target, both through the output buffers that the same change had lost, so it was reverted (07b4408) and the layout stays that of release 1.1. The next attempt is the input buffering of N29 together with the output buffers, with the overflow of N30 and N31 removed at its cause, which would also restore the utilization and let the request-queue registers' skew be read again.
+The top's other checks that had ended passed. Its clocks, DRC, constraints, exceptions and mutants checks had not ended when the run was stopped. The change would have cost the partition its SIGNOFF PASS and the utilization target, both through the output buffers that the same change had lost, so it was reverted (07b4408) and the layout stays that of release 1.1. The next attempt is the input buffering of N29 together with the output buffers, with the overflow of N30 and N31 removed at its cause, which would also restore the utilization and let the request-queue registers' skew be read again.
 
 Every port buffered, and rounds of repair on extracted wires
 ------------------------------------------------------------

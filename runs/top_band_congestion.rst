@@ -12,14 +12,10 @@ The partitions block M1 to M6 and M7 runs vertically, so every east-west wire of
 the band. Each buffer memory blocks M1 to M4 over 46.8 um of the 52 um band, which leaves M6 over
 the memory and three layers in the 5 um above it. All the links of partitions 2 and 3 cross the
 east memory on their way to the logic at the band's centre, and those of partitions 0 and 1 cross
-the west one. The router's report of the first run gives the cut:
-
-::
-
-  [INFO GRT-1286] Routing has little room in the area from (0.0, 0.0) to (525.5, 191.7) um:
-  1263 nets must cross its edge, and at these settings the router counts 1293 tracks across it.
-  [WARNING GRT-9012] 4% of the die asks for more than detailed routing can fill, up to 196%
-  near (525.5, 37.6) um.
+the west one. In the router's report of the first run, 1,263 nets must cross the edge of the area
+from (0.0, 0.0) to (525.5, 191.7) um, where the router counts 1,293 tracks at these settings, and 4%
+of the die asks for more than detailed routing can fill, up to 196% near (525.5, 37.6) um. The
+report's lines are in ``tools/README.rst``, section Log excerpts.
 
 Spreading the band's cells (placement density 0.45 in place of 0.6, one site of padding each
 side) halved the first overflow but left the same cut full.

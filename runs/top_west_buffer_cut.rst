@@ -13,13 +13,10 @@ The west buffer memory stands from x = 405.6 to 438.9 um, under the east end of 
 365 south pins of partition 1 lie mostly between 345 and 425 um, just west of the memory, so its
 links and all of those of partition 0 pass the memory on their way to the logic at the band's
 centre. Only M6 crosses the memory, and the strip above it (y = 51 to 60 um) also held band cells
-that used its M2 and M4. The router's report of the stopped run:
-
-::
-
-  [WARNING GRT-9012] 3% of the die asks for more than detailed routing can fill, up to 142% near (434.3, 51.3) um ...
-  [INFO GRT-1286] Routing has little room in the area from (0.0, 0.0) to (437.8, 199.8) um: 1445 nets must
-  cross its edge, and at these settings the router counts 1742 tracks across it.
+that used its M2 and M4. In the router's report of the stopped run, 3% of the die asks for more
+than detailed routing can fill, up to 142% near (434.3, 51.3) um, and 1,445 nets must cross the edge
+of the area from (0.0, 0.0) to (437.8, 199.8) um, where the router counts 1,742 tracks. The report's
+lines are in ``tools/README.rst``, section Log excerpts.
 
 All 43 gcell edges that stayed over their tracks are horizontal. Thirty lie in the strip above the
 memory (x = 427.5 and 438.3 um) and the rest on M6 along the memory's pin edge.
