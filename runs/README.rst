@@ -1168,6 +1168,16 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 0
      - 0
      - the reset nets met their bound, but the timing-driven placement moved the whole top: routed -31.0 ps and -6.46 ns against T36's -22.7 and -0.87, with the March test data to the refill memory (-57.2 ps) and the message receiver's inputs (-41.8 ps) worst after the rounds; not kept
+   * - T39
+     - top
+     - 91a966e with three more stages in the band's alignment chain, 12 in all (scratch)
+     - ECO
+     - -18.0
+     - -0.88 ns
+     - +5.3
+     - 0
+     - 0
+     - the core inputs lost their hold buffers at the top and became the worst paths (-18.2 ps, 18 of 31 failing endpoints), the core outputs took more hold buffers (170 to 230 ps) and missed by up to 6.7 ps; the round kept left 3,739 pins at or over a limit, so sign-off's electrical check would not pass; not kept
    * - R4
      - both
      - make signoff (SIGNOFF_FLAGS=--record) from a clean clone of fec57db with an empty build

@@ -538,3 +538,31 @@ The worst path in the functional mode is a core input into a partition's index s
                           -45.5   slack (VIOLATED)
 
 The path carries hold buffers at both levels, three at the top (104 ps at SS) and three inside the partition (130 ps). Its input delay counts from a register that the top's constraints pick as the one nearest the mean clock arrival. Timed flat, that choice runs over the partitions' registers too, and picked one in partition 3 (``u_dcache.miss_addr[25]``, 836.7 ps late at SS). The top's own sign-off picks ``u_wcb.g_intake[2].u_intake.g_line[1].data[37]``, as the specification's budgets intend. A probe on R4's flat netlists with that pin as the reference for every core port moved the miss across the window rather than removing it: the core inputs read -1.9 ps, and the core outputs -39.7 ps (``core1_if_req_ready``). So the miss is the window between setup at SS and hold at FF on the core ports, with the clock variation between the band and the partitions, that the top's own checks also show. The boundary register stage at the core ports would widen it. The flat script's reference choice differs from the specification's and stays as it is; this is listed in the README.
+
+Band alignment on extracted wires
+---------------------------------
+
+The tree step aligns the band with the partitions in its own estimate and stops once the partitions are at least 8 ps ahead of the band at SS. In T36 it stopped after nine stages, with the band at 842.4 ps and the partitions' core port registers at 818.6 ps (late arrivals). On R4's extracted wires (sign-off's parasitics, one corner a session, the partition's views) the same means read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - band, 18,770 registers
+     - partition clock pins
+     - partitions' core port registers
+     - partitions against the band
+   * - SS
+     - 791.5 ps
+     - 490.2 ps
+     - 848.2 ps
+     - 56.7 ps later
+   * - FF
+     - 435.7 ps
+     - 277.0 ps
+     - 471.3 ps
+     - 35.6 ps later
+
+The band came out 50.9 ps faster than its estimate and the spine 29.6 ps slower, so the partitions stood 80.5 ps further behind the band than the tree step had placed them, against 37 to 42 ps in T18 and T20. With the partitions late, the core inputs take hold buffers at FF and the core outputs lose setup at SS, which is where R4's misses lie.
+
+T39 added three stages to the chain (12 in all) from the same placement. The core inputs then took no hold buffer at the top, and became the worst paths at -18.2 ps. The core outputs, whose hold the later band makes harder, carried 170 to 230 ps of hold buffers and missed setup by up to 6.7 ps. The flow's setup went from -22.4 to -18.0 ps and its total from -1.01 to -0.88 ns, but the repair round that was kept left 3,739 pins at or over a limit, and the rounds that cleared them lost 61 to 104 ps of setup. So a shift of the alignment moves the miss between the core inputs and outputs without closing both, since each side's window between setup at SS and hold at FF is narrower than the clock variation between the band and the partitions. T39 was not kept.
