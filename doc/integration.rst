@@ -63,26 +63,26 @@ Clocks
 
 ``clk_core`` (1.05 GHz) is the clock of the cores, and every core port is timed against it. ``clk_fabric`` (800 MHz) is the fabric's clock and times the AXI port and the message link. The two clocks must be treated as asynchronous. Every crossing inside the block ends in a synchronizer or a Gray-coded FIFO pointer, and no constraint between the two clocks is needed outside it. In scan shift both clocks run at 100 MHz. The block's timing assumes each clock pin is driven by a BUFx4 and every other input by a BUFx2, with 10 fF on every output.
 
-Inside the top, ``clk_core`` drives two trees from its pin. A balanced spine of BUFx12f cells, a repeater every 45 um at most, reaches the four partitions' clock pins, and each partition has its own tree behind its pin. A chain of buffers delays the tree of the band's registers until, in the tree step's estimate at the slow corner, the partitions' core port registers are at least 8 ps ahead of the band's mean arrival, which on extracted wires leaves them 11 ps behind it at the slow corner and 16 ps at the fast one (run T30). The port budgets of both clocks count from the mean clock arrival at the registers of their domain, so a core, AXI or message-link register outside the block sees the block as if its own registers were clocked that much after the clock pin. The hand-off SDC names one register clock pin of the final netlist whose latency is that mean, and the Liberty views include the latency in their arcs.
+Inside the top, ``clk_core`` drives two trees from its pin. A balanced spine of BUFx12f cells, a repeater every 45 um at most, reaches the four partitions' clock pins, and each partition has its own tree behind its pin. A chain of buffers delays the tree of the band's registers until, in the tree step's estimate at the slow corner, the partitions' core port registers are at least 8 ps ahead of the band's mean arrival. On extracted wires the band comes out faster than that estimate and the spine slower, which in the delivered layout leaves the partitions' core port registers 56.7 ps behind the band's mean at the slow corner and 35.6 ps at the fast one (late arrivals, layout T36 on the parasitics of run R4). The port budgets of both clocks count from the mean clock arrival at the registers of their domain, so a core, AXI or message-link register outside the block sees the block as if its own registers were clocked that much after the clock pin. The hand-off SDC names one register clock pin of the final netlist whose latency is that mean, and the Liberty views include the latency in their arcs.
 
 .. list-table::
    :header-rows: 1
 
    * - latency
-     - value (runs N26 and T30)
+     - value (layouts N33 and T36, run R4)
      - reported by
    * - ``clk_core`` at the top's core-domain registers, mean
-     - 865.3 ps at SS, with the derates
-     - the top's clock tree stage, at SS on estimated wires; at every corner, the arrival at the reference pin of the hand-off SDC
+     - 738.1 ps at SS, 528.3 ps at TT, 407.7 ps at FF, midway between early and late
+     - the sign-off command's clock figures on extracted wires; at every corner, the arrival at the reference pin of the hand-off SDC
    * - ``clk_core`` at the partitions' core port registers, mean
-     - 839.3 ps at SS, with the derates
-     - the top's clock tree stage, at SS on estimated wires, as the arrival at the partition pins plus the partition's own mean
+     - 848.2 ps at SS and 471.3 ps at FF, late arrivals, against 791.5 and 435.7 ps at the top's registers
+     - the arrival at the partition pins on extracted wires plus the partition's own mean
    * - ``clk_core`` from a partition's clock pin to its core port registers, mean
-     - 382.5 ps at SS, 271.5 ps at TT, 208.8 ps at FF
+     - 358.0 ps at SS, 253.2 ps at TT, 194.3 ps at FF, over 1,469 registers
      - the latency file written with each of the partition's views, at SS, TT and FF on extracted wires
    * - ``clk_fabric`` at the fabric-domain registers
-     - 399.4 to 408.7 ps at SS by the tree builder, before the derates
-     - the tree stage's log; at every corner, the arrival at the reference pin of the hand-off SDC
+     - 401.7 to 417.7 ps at SS by the tree builder, before the derates; 386.0 ps at SS, 286.8 ps at TT, 229.4 ps at FF in sign-off, midway between early and late
+     - the tree stage's log and the sign-off command's clock figures; at every corner, the arrival at the reference pin of the hand-off SDC
 
 Resets and start-up
 -------------------
@@ -272,9 +272,10 @@ The power grid as built, with the bump assignment, is in "Power grid as built", 
 Known departures
 ----------------
 
-- The partition synthesizes to about 33,000 cells with all eight ways, against the plan's 56,000, and the top's logic to 78,546 cells against 30,000, most of it storage that the design states (store intakes, the entry table, line registers, crossing FIFOs and drop-point registers). The outline was sized from the synthesized cells, so the strip keeps its 5.8 to 6.2:1 shape within the die area limit.
+- The partition synthesizes to about 33,000 cells with all eight ways, against the plan's 56,000, and the top's logic to 74,338 cells against 30,000 (run R4), most of it storage that the design states (store intakes, the entry table, line registers, crossing FIFOs and drop-point registers). The outline was sized from the synthesized cells, so the strip keeps its 5.8 to 6.2:1 shape within the die area limit.
 - The sign-off size limits (112,000 cells for the partition, 60,000 for the top) are twice the requirements' estimates of 56,000 and 30,000.
 - The memories have a typical Liberty view only, which serves every corner, so every timing figure that depends on them is an estimate. They have no layout in the PDK and stay as their abstracts in the GDS.
 - The sign-off power and drop checks count the memories at their Liberty power, about twice the specification's figures, so the power and drop figures of both levels are overstated. The command adds ``power.macro_mw`` to Liberty's figure and cannot replace it.
 - A stream of partial store hits to different words runs at one every two cycles, because the data macros have one port and no byte mask. The specification states this rate, and it stays listed against the requirement of one load or store per cycle.
-- The block is not signed off. What is open stands in ``signoff/pending`` with its figure and cause, and the README gives the status of each target. At the last whole sign-off run of the top (S3, on the earlier outline) that was setup on the core inputs into the partitions, the static drop, a clock slew at a buffer memory's leaf and the DRC deck, which was stopped before it finished. The partition's utilization was 62.4% after routing (F5) against 63%, and the partition has passed every check but has no single whole run that gives SIGNOFF PASS.
+- The block is not signed off. The partition's sign-off run ends in SIGNOFF PASS, and the top's in SIGNOFF OPEN with its slack check alone open: setup at SS on the core ports, partition 0's store link and a few band paths, and hold at FF on two core inputs. The flat timing of both levels misses setup on the core inputs into the partitions and on the reset. Each stands in ``signoff/pending`` with its figure and cause, and the README gives the status of each target.
+- Each partition view carries a setup check from ``clk_core`` on ``rst_core_n`` that subtracts the partition's own clock latency, about 340 ps at SS, while the partition bounds its reset by one core period without clock latency. A top timed with the view therefore reads about 250 ps more slack on the reset than the design has. The partition's own share is 91 ps at SS (its input buffer and the first synchronizer stage's setup), so the reset must reach each partition pin within the period less about 120 ps, or be timed flat. The top's constraints do not yet bound it there, and flat timing reads the reset into partitions 0 and 3 26.4 ps short at SS (run R4S).

@@ -344,7 +344,7 @@ The tree builder builds the band's tree from ``clk_core`` with the partitions ta
 
 The four partition clock pins hang from a balanced spine of their own, laid out by the tree script from the port. Its root is a BUFx12f midway between the clock pins of partitions 1 and 2, 6 um below the partitions. A run of repeaters to each side reaches a node midway between the pins of partitions 0 and 1, or 2 and 3, and from each node a run of repeaters reaches a tap under each of its two pins. Every stage is a BUFx12f that drives at most 45 um of wire, so the spine's delay is set by its cells, as the band's tree is, and scales with them from the slow to the fast corner: its arrival at a partition pin at FF is 0.56 of that at SS, against 0.54 for the band's registers (run T24). With a repeater every 133 um, the wire set the spine's delay and the ratio was 0.615 against the band's 0.548 (release run R1), which left the partitions late at FF and the core inputs short of hold there. The pins are evenly spaced, so the four paths are alike.
 
-A chain of buffers at the root of the band's tree aligns the band with the partitions. The script adds one BUFx4f at a time between the clock port and the band's tree, and after each it estimates the mean clock arrival at the band's registers and at the partitions' core port registers, which is the arrival at a partition pin plus the mean from the partition's slow view. It stops once the partitions are at least 8 ps ahead of the band at the slow corner in this estimate. On extracted wires the band's tree comes out faster than estimated and the spine a little slower, which put the partitions' port registers 37 to 42 ps later against the band than the estimate (runs T18 and T20); the stopping point allows for half of that. Aligned to the estimate, the core inputs missed hold at FF; aligned 40 ps further on, the core outputs took hold buffers and missed setup by 61 ps (run T24). Stopping one stage early instead (run T9) left the core inputs more hold to pad at the fast corner, and one then missed setup behind five hold buffers. A laid-out binary trunk along the band was tried first (run T1). It split at the die's centre, where most of the band's logic lies, so paths across the centre shared only the root, and the derates of about 650 ps of unshared clock path left the write-combining buffer's control 193 ps short.
+A chain of buffers at the root of the band's tree aligns the band with the partitions. The script adds one BUFx4f at a time between the clock port and the band's tree, and after each it estimates the mean clock arrival at the band's registers and at the partitions' core port registers, which is the arrival at a partition pin plus the mean from the partition's slow view. It stops once the partitions are at least 8 ps ahead of the band at the slow corner in this estimate. On extracted wires the band's tree comes out faster than estimated and the spine a little slower, which put the partitions' port registers 37 to 42 ps later against the band than the estimate (runs T18 and T20); the stopping point allows for half of that. In the delivered layout (T36) the difference is 80.5 ps, which leaves the partitions' core port registers 56.7 ps behind the band's mean at SS and 35.6 ps at FF on extracted wires (late arrivals). Three more stages (run T39) moved the setup misses from the core outputs to the core inputs without closing either. Aligned to the estimate, the core inputs missed hold at FF; aligned 40 ps further on, the core outputs took hold buffers and missed setup by 61 ps (run T24). Stopping one stage early instead (run T9) left the core inputs more hold to pad at the fast corner, and one then missed setup behind five hold buffers. A laid-out binary trunk along the band was tried first (run T1). It split at the die's centre, where most of the band's logic lies, so paths across the centre shared only the root, and the derates of about 650 ps of unshared clock path left the write-combining buffer's control 193 ps short.
 
 Partition 0's store link registers (``g_link_drop[0].store_*``) take their clock through three more buffers on each of their leaf nets, about 70 ps at SS. The placer sets them beside partition 0's intake queue near the east memory, so their inputs come over the longest wire of the top from partition 0's pins, while their outputs reach the queue over a few microns; without the skew their inputs missed setup by 61.7 ps with 186.7 ps to spare at their outputs (run T25).
 
