@@ -1158,6 +1158,16 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 0
      - 0
      - passed in 34.3 min beside R4's sign-off; the DEF files of both levels equal R4's, N33's and T36's
+   * - R4T
+     - both
+     - the refusal runs of the targets script (make signoff-targets-refuses) and of the grid report (make grid-doc-refuses) on a copy of R4's build
+     - sign-off scripts
+     - 
+     - 
+     - 
+     - 
+     - 
+     - both refused their bad input: the targets script failed the partition at 61.9% and its grid report with 0 strap groups (targets: FAIL (2)), and the grid report stopped on a VDD feed point moved 2.5 um off its M9 strap
    * - T38
      - top
      - dcdaed4 with the partition views' reset check disabled and the top's share of the reset bound ending at the partition pins at 832 ps (scratch)

@@ -27,12 +27,13 @@ signoff-top:
 	signoff run signoff/l1c_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/l1c_top
 
 signoff-scripts: signoff-scan signoff-scan-refuses signoff-xcheck signoff-xcheck-refuses \
-	signoff-bist signoff-bist-refuses signoff-flat signoff-targets signoff-drop signoff-drop-refuses
+	signoff-bist signoff-bist-refuses signoff-flat signoff-targets signoff-targets-refuses grid-doc-refuses \
+	signoff-drop signoff-drop-refuses
 
 # every simulation and layout session already takes SIGNOFF_THREADS, so they run one at a time
 .NOTPARALLEL: signoff-scripts signoff-scan signoff-scan-refuses signoff-xcheck signoff-xcheck-refuses \
-	signoff-bist signoff-bist-refuses signoff-flat signoff-targets signoff-drop signoff-drop-refuses \
-	$(VERIF_DIR)/flat/summary.txt $(VERIF_DIR)/targets/summary.txt
+	signoff-bist signoff-bist-refuses signoff-flat signoff-targets signoff-targets-refuses grid-doc-refuses \
+	signoff-drop signoff-drop-refuses $(VERIF_DIR)/flat/summary.txt $(VERIF_DIR)/targets/summary.txt $(VERIF_DIR)/targets/bad/refused
 
 # gate-level cell models
 # The kit models only its regular threshold cells. The low and super-low flavours get copies renamed
@@ -249,7 +250,22 @@ $(VERIF_DIR)/targets/summary.txt: $(VERIF_DIR)/targets/l1c_part.check.log $(VERI
 	tclsh signoff/scripts/targets.tcl > $@.new 2>&1; status=$$?; \
 	echo "layouts: l1c_part $(PART_STAGE), l1c_top $(TOP_STAGE)"; cat $@.new; mv $@.new $@; exit $$status
 
-.PHONY: signoff-targets
+# refusal: the partition at 61.9% and its grid report without straps must both fail
+$(VERIF_DIR)/targets/bad/refused: $(VERIF_DIR)/targets/l1c_part.check.log $(VERIF_DIR)/targets/l1c_top.check.log \
+		$(HANDOFF_DIR)/grid/l1c_part.rst $(HANDOFF_DIR)/grid/l1c_top.rst signoff/scripts/targets.tcl
+	@mkdir -p $(@D)
+	sed -E 's/^(PASS|FAIL)( +utilization +)[0-9.]+%/\1\261.9%/' $(VERIF_DIR)/targets/l1c_part.check.log > $(@D)/l1c_part.check.log
+	grep -qE '^(PASS|FAIL) +utilization +61.9%' $(@D)/l1c_part.check.log
+	grep -vE '^ *"M[0-9]+", "(VDD|VSS)",' $(HANDOFF_DIR)/grid/l1c_part.rst > $(@D)/l1c_part.rst
+	L1C_PART_CHECK=$(@D)/l1c_part.check.log L1C_TOP_CHECK=$(VERIF_DIR)/targets/l1c_top.check.log \
+	GRID_REPORTS="$(@D)/l1c_part.rst $(HANDOFF_DIR)/grid/l1c_top.rst" \
+	tclsh signoff/scripts/targets.tcl > $(@D)/summary.txt 2>&1; test $$? -eq 1
+	grep -E '^FAIL +utilization l1c_part|^FAIL +grid l1c_part' $(@D)/summary.txt
+	test $$(grep -cE '^FAIL +utilization l1c_part|^FAIL +grid l1c_part' $(@D)/summary.txt) -eq 2
+	touch $@
+
+.PHONY: signoff-targets signoff-targets-refuses
 signoff-targets: $(VERIF_DIR)/targets/summary.txt
+signoff-targets-refuses: $(VERIF_DIR)/targets/bad/refused
 
 include signoff/drop.mk
