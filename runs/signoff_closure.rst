@@ -426,7 +426,7 @@ N32 passed sign-off's slack and electrical checks, but its port skew was 63.4 ps
 
     fail port_skew/func/SS/clk_core: 0.063367 ns (at most 0.0476), u_dcache.g_queue[3].entry_request[59]$_DFF_P_/CLK at 0.3194, mean 0.3828; 77 of 1833 port registers over
 
-The clock paths of the data cache's four request queues showed the cause. In release 1.1 the gates of queues 1 to 3 hung one buffer below a third-level tree buffer. In N32 the tree builder hung the gates of queues 0 and 3 straight on a third-level buffer about 80 um away, and queue 3's registers came up to 63 ps early. N33 levels the queue gates after the tree. A gate whose registers arrive more than 15 ps ahead of the mean of the core port registers, in the tree step's estimate, gets a buffer in front of its clock pin, up to three. In N33 only queue 3's gate needed one. Sign-off's clocks check then passed, with a port skew of 36.6 ps. The step takes the port registers as every cell in the fan-in and fan-out of the core ports that has a clock pin, where the script that writes the views counts flip-flops alone, and the two sets were not compared. Its comment names the enable from ``ls_req_valid``, which holds for the data cache's gates, while the instruction cache's gates take theirs from ``if_req_valid``.
+The clock paths of the data cache's four request queues showed the cause. In release 1.1 the gates of queues 1 to 3 hung one buffer below a third-level tree buffer. In N32 the tree builder hung the gates of queues 0 and 3 straight on a third-level buffer about 80 um away, and queue 3's registers came up to 63 ps early. N33 levels the queue gates after the tree. A gate whose registers arrive more than 15 ps ahead of the mean of the core port registers, in the tree step's estimate, gets a buffer in front of its clock pin, up to three. In N33 only queue 3's gate needed one. Sign-off's clocks check then passed, with a port skew of 36.6 ps. The step takes the port registers as every cell in the fan-in and fan-out of the core ports that has a clock pin, where the script that writes the views counts flip-flops alone. On R4's partition, with sign-off's parasitics at SS, the step's set holds the views script's 1,469 registers and the eight request-queue gates, whose earlier clock pins take the mean from 378.7 to 377.8 ps, well inside the step's 15 ps threshold. Its comment names the enable from ``ls_req_valid``, which holds for the data cache's gates, while the instruction cache's gates take theirs from ``if_req_valid``.
 
 N33 also gives the partition's ``scan_in`` and ``scan_out`` the 450 ps budget of its core ports. These bits pass through the top to its own scan ports without a register, and the top's ``scan_out[9]`` missed setup by 22.4 ps on the partition's own path to its pin (E2), with 52 ps of buffer and wire at the top.
 
