@@ -1158,6 +1158,26 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 0
      - 0
      - passed in 34.3 min beside R4's sign-off; the DEF files of both levels equal R4's, N33's and T36's
+   * - R5
+     - both
+     - release 1.2: make signoff (SIGNOFF_FLAGS=--record) from a clean clone of dcdaed4 with an empty build, then make handoff
+     - sign-off
+     - -33.5
+     - -230
+     - -1.2
+     - 0
+     - 0
+     - rebuilt N33 and T36 to the same DEF files as R4, with the same figures; partition SIGNOFF PASS (27 checks); top SIGNOFF OPEN with 28 checks passed and slack alone open; own scripts: scan shift, four-state reset and March test pass and refuse their bad inputs, targets pass (62.6%, SLVT 7.0% and 11.1%), own drop passes (0.411% and 0.271%, 0.693% and 0.710%), flat timing fails (func setup -45.5 on 518, shift setup -26.4 on 2, hold +7.0); make handoff wrote every view and the same-views check passed; 3 h 30 min in all
+   * - C11
+     - both
+     - CI from a clean clone of dcdaed4, with only PATH and an empty HOME in the environment, beside R5
+     - CI
+     - -22.8
+     - -1.04 ns
+     - +5.3
+     - 0
+     - 0
+     - passed in 29.8 min; the DEF files of both levels equal R5's
    * - R4T
      - both
      - the refusal runs of the targets script (make signoff-targets-refuses) and of the grid report (make grid-doc-refuses) on a copy of R4's build
