@@ -7,6 +7,11 @@ grid to the M1 rails. The specification's limit on the static drop is 0.5% of th
 a partition (3.5 mV) and 1.9% at the top (13.3 mV). Every figure below is an estimate, because the
 memories' Liberty and power figures are typical only.
 
+Release 1.2
+-----------
+
+In the release run R5 (commit dcdaed4, layouts N33 and T36), sign-off's ``ir`` check passes at both levels: 0.484% (3.39 mV) in the partition at 104.4 mW and 1.220% (8.54 mV) at the top at 464.6 mW, with the memories at Liberty power. The own drop run at the specification's power passes in the partition (59.3 mW, 0.411% on VDD at ``clkbuf_leaf_35_clk_core``, 0.271% on VSS) and at the top (290.4 mW, 0.693% on VDD at the write-combining buffer's memory (1037.4, 25.6), 0.710% on VSS at partition 3 (998.7, 117.2)). The per-layer paths, bump currents and maps below are those of release 1.1 and were not drawn again from R5.
+
 Release 1.1
 -----------
 
