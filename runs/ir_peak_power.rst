@@ -10,12 +10,18 @@ memories' Liberty and power figures are typical only.
 Release 1.2
 -----------
 
-In the release run R5 (commit dcdaed4, layouts N33 and T36), sign-off's ``ir`` check passes at both levels: 0.484% (3.39 mV) in the partition at 104.4 mW and 1.220% (8.54 mV) at the top at 464.6 mW, with the memories at Liberty power. The own drop run at the specification's power passes in the partition (59.3 mW, 0.411% on VDD at ``clkbuf_leaf_35_clk_core``, 0.271% on VSS) and at the top (290.4 mW, 0.693% on VDD at the write-combining buffer's memory (1037.4, 25.6), 0.710% on VSS at partition 3 (998.7, 117.2)). The per-layer paths, bump currents and maps below are those of release 1.1 and were not drawn again from R5.
+In the release run R5 (commit dcdaed4, layouts N33 and T36), sign-off's ``ir`` check passes at both levels: 0.484% (3.39 mV) in the partition at 104.4 mW and 1.220% (8.54 mV) at the top at 464.6 mW, with the memories at Liberty power. The own drop run at the specification's power passes in the partition (59.3 mW, 0.411% on VDD at ``clkbuf_leaf_35_clk_core``, 0.271% on VSS) and at the top (290.4 mW, 0.693% on VDD at the write-combining buffer's memory (1037.4, 25.6), 0.710% on VSS at partition 3 (998.7, 117.2)). The maps in ``runs/images/`` are now drawn from R5 (``make drop-pictures``). The per-layer tables below are release 1.1's and were not written again. R5's drop report (``make drop-report``) gives, at the top on VDD:
+
+::
+
+    l1c_top VDD worst 1.151% 8.05 mV at g_part[1].u_part x 468.660 y 117.278 layer M1, a pin of g_part[1].u_part
+    l1c_top VDD sources: 44 bumps, 336 feed points, 663.7 mA in all (464.6 mW at 0.7 V); highest 56.19 mA at the bump near (405.1, 115.2), 8 feeds
+    l1c_part VDD worst 0.484% 3.39 mV at u_dcache.g_pair[2].u_pair/g_way[0].u_way.u_tag.u_ram x 144.205 y 52.992 layer M1, in u_dcache.g_pair[2].u_pair/g_way[0].u_way.u_tag.u_ram
 
 Release 1.1
 -----------
 
-In the release run R2 (layouts N26 and T30), sign-off's ``ir`` check passes at both levels, and so does the own drop run at the specification's power. The maps in ``runs/images/`` are drawn from R2 by ``make drop-pictures``. The partition's layout is that of R1, and its figures are unchanged. At the top, sign-off's drop is within 0.01 mV of R1's. The own run's worst node moved to a clock leaf buffer at the band's centre (533.5, 38.1), where the alignment chain and the leaves of the band's tree now stand, and its drop rose from 0.691% and 0.711% to 0.711% and 0.799%.
+In the release run R2 (layouts N26 and T30), sign-off's ``ir`` check passes at both levels, and so does the own drop run at the specification's power. In release 1.1 the maps were drawn from R2 by ``make drop-pictures``. The partition's layout is that of R1, and its figures are unchanged. At the top, sign-off's drop is within 0.01 mV of R1's. The own run's worst node moved to a clock leaf buffer at the band's centre (533.5, 38.1), where the alignment chain and the leaves of the band's tree now stand, and its drop rose from 0.691% and 0.711% to 0.711% and 0.799%.
 
 .. list-table::
    :header-rows: 1
