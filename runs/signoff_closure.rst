@@ -566,3 +566,22 @@ The tree step aligns the band with the partitions in its own estimate and stops 
 The band came out 50.9 ps faster than its estimate and the spine 29.6 ps slower, so the partitions stood 80.5 ps further behind the band than the tree step had placed them, against 37 to 42 ps in T18 and T20. With the partitions late, the core inputs take hold buffers at FF and the core outputs lose setup at SS, which is where R4's misses lie.
 
 T39 added three stages to the chain (12 in all) from the same placement. The core inputs then took no hold buffer at the top, and became the worst paths at -18.2 ps. The core outputs, whose hold the later band makes harder, carried 170 to 230 ps of hold buffers and missed setup by up to 6.7 ps. The flow's setup went from -22.4 to -18.0 ps and its total from -1.01 to -0.88 ns, but the repair round that was kept left 3,739 pins at or over a limit, and the rounds that cleared them lost 61 to 104 ps of setup. So a shift of the alignment moves the miss between the core inputs and outputs without closing both, since each side's window between setup at SS and hold at FF is narrower than the clock variation between the band and the partitions. T39 was not kept.
+
+Release run R5
+--------------
+
+R5 is ``make signoff`` from a clean clone of dcdaed4 with an empty build, followed by ``make handoff``, in 3 h 32 min. Its layouts are R4's DEF files, and its figures are R4's:
+
+::
+
+    SIGNOFF PASS l1c_part: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    OPEN  slack        33 of 36 items passed, 1079 s
+            fail setup/func/SS: -0.033478 ns (at least 0), g_part[0].u_part/st_data[0] to g_link_drop[0].store_data[0]$_DFF_P_/D; 40 of 44768 endpoints miss, by 0.2295 ns in all
+            fail hold/func/FF: -0.001154 ns (at least 0), core3_if_req_addr[8] to g_part[3].u_part/if_req_addr[8]; 2 of 44722 endpoints miss, by 0.002279 ns in all
+    SIGNOFF OPEN l1c_top (not signed off): 28 passed; open: slack; not applicable: lock, frozen, antenna, faults, record
+    func   slow  setup     -0.0455      -5.6163      518          -0.0455         0.017352
+    shift  slow  setup     -0.0264      -0.0457        2          -0.0264         0.503921
+    targets: PASS
+    same views: PASS
+
+The make run ended with an error because the flat timing summary failed. The other own scripts and their refusals passed, and ``make handoff`` wrote every view.
