@@ -394,7 +394,7 @@ The AXI port is in the fabric domain and carries 128-bit data. It has only the A
    * - uncacheable write
      - ``awlen`` 0, ``awsize`` 3, the 8-byte aligned address, ``wstrb`` from the store's strobes in the addressed half of the bus
 
-A write burst starts only when both of its beats are ready in the fabric domain, so ``wvalid`` stays high from the first beat to the last. Read data is taken with ``rready`` high at all times; write responses with ``bready`` high at all times. Read and write responses may come in any order; the ID tells them apart. No two transactions in flight share an ID, and two writes in flight never touch the same line, so their order in memory never depends on the fabric. Any response other than OKAY is an error.
+A write burst starts only when both of its beats are ready in the fabric domain, so ``wvalid`` stays high from the first beat to the last. Read data is taken with ``rready`` high at all times; write responses with ``bready`` high at all times. Read and write responses may come in any order; the ID tells them apart. No two transactions in flight share an ID. Two line writes in flight never touch the same line, and each core has at most one uncacheable write in flight, so the order of one core's stores in memory never depends on the fabric. Uncacheable writes of different cores may be in flight together. Any response other than OKAY is an error.
 
 After a core reset, the fabric side starts no new transaction until every transaction issued before that reset has had its response, and drops those responses.
 

@@ -124,18 +124,20 @@ Each partition has two open line registers (256 data bits, a 32-bit byte mask an
      - line registers closed into entries
    * - store to a line that neither register holds, both open
      - the partition's older register
+   * - store that completes every byte of the register's line
+     - that register
    * - 256 cycles without a store to a register
      - that register
-   * - miss of the partition
-     - both of the partition's registers, and every other partition's register that holds the miss's line
+   * - miss
+     - every partition's register that holds the miss's line
    * - uncacheable load or store of the partition
      - both of the partition's registers
-   * - sweep request to the partition
+   * - rekey of the partition
      - both of the partition's registers
 
 Entries are written on AXI as line writes, oldest first, except that an entry whose line already has a write in flight waits and lets younger entries of other lines pass. Entries of one line are thus written in the order they were made, one at a time, because two writes with different IDs may complete in either order. An entry leaves the buffer when its write response has returned.
 
-A miss is sent by the partition only after every earlier store of its load/store port has left on the store link and every credit is home, so every earlier store of that core is in a line register or an entry when the top takes the miss. The miss closes registers as listed above and then waits until every entry of its line that exists at that moment, and any write of its line already on AXI, has been written and acknowledged. Entries of its line made later do not hold it, so a stream of stores from another core cannot starve it. From the miss's first check until its read data has returned, those later entries are held back from AXI, so no write of the line can slip between the check and the read. The refill then holds every earlier store of the requesting core, and every store of another core that was in a line register or entry when the miss was accepted. A store still on another core's store link is not ordered with the miss.
+A miss is sent by the partition only after every earlier store of its load/store port has left on the store link and every credit is home, so every earlier store of that core is in a line register or an entry when the top takes the miss. The miss closes registers as listed above and then waits until every entry of its line that exists at that moment, and any write of its line already on AXI, has been written and acknowledged. Entries of its line made later do not hold it, so a stream of stores from another core cannot starve it. From the miss's first check until its read data has returned, those later entries are held back from AXI, so no write of the line can slip between the check and the read. The refill then holds every earlier store of the requesting core, and every store of another core that was in a line register or entry when the miss was accepted. A store still on another core's store link is not ordered with the miss. A store is in its line register 10 cycles after it is accepted when its partition's intake holds no other store.
 
 An uncacheable store waits in a holding register of its partition, one per partition, and an uncacheable load waits at the top, until no line register or entry holds a store of that partition. The uncacheable load also waits for the partition's uncacheable store. A second uncacheable store waits on the store link, without its credit, until the first has been acknowledged. An uncacheable store waits at the head of its partition's intake, so later stores of that core stay behind it until it has been acknowledged.
 
