@@ -134,7 +134,9 @@ A request accepted at the rising edge that ends cycle 0 is answered with ``rsp_v
 Throughput
 ~~~~~~~~~~
 
-On hits each port accepts one request a cycle. Loads, fetches, locks and unlocks that do not change a lock bit, and stores that miss, run at one a cycle with ``req_ready`` held high. Store hits run at one a cycle when they write all eight bytes of a word or merge into a word already in the store buffer; a stream of partial store hits to different words runs at one every two cycles, because the data macro has no byte mask and one port.
+On hits each port accepts one request a cycle. Loads, fetches, and locks and unlocks that do not change a lock bit run at one a cycle with ``req_ready`` held high. Store hits run at one a cycle when they write all eight bytes of a word or merge into a word already in the store buffer. A stream of partial store hits to different words runs at one every two cycles, because the data macro has no byte mask and one port.
+
+Store misses run at one a cycle too. Every store, hit or miss, goes to the write-combining buffer, whose lines leave through the AXI port at most 16 bytes a fabric cycle (12.8 GB/s). One core's whole-word stores to successive words at one a cycle are 8.4 GB/s, and four cores' 33.6 GB/s. Such a stream, hit or miss, therefore runs at one a cycle for one core at a time. Streams from several cores at once are held back (``req_ready`` low) once the write-combining buffer is full.
 
 Operations
 ~~~~~~~~~~

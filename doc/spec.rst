@@ -97,7 +97,7 @@ A store is looked up like a load, which also reads the old word for the byte mer
 
 The buffer writes its oldest entry into the data macro in a cycle whose access stage reads no data, which is a cycle with an empty access stage, a store with all eight strobes set, or a store to a word that is buffered at the start of the cycle. The oldest entry is not written while a store to the same word is in the index, access or select stage, because that store merges into the entry and its merge would be lost. The buffer is drained completely before a refill or a move writes a data macro.
 
-``ls_req_ready`` comes from a register. It is set for the next cycle only when the buffer and the store credits have room for every store already in the pipeline and for the request entering it, counting the entry that a whole-word store frees by its own drain. No store that reaches the select stage therefore finds the buffer full or the store link without a credit. Whole-word stores and stores to buffered words run at one a cycle while at most two words are buffered. With three words buffered, ready falls for a store to a buffered word too, because ready is set before the request is seen and so cannot count on a merge. A stream of partial stores to different words runs at one every two cycles, because each needs a read and a write of one single-port macro. That rate stays listed against the requirement of one load or store per cycle.
+``ls_req_ready`` comes from a register. It is set for the next cycle only when the buffer and the store credits have room for every store already in the pipeline and for the request entering it, counting the entry that a whole-word store frees by its own drain. No store that reaches the select stage therefore finds the buffer full or the store link without a credit. Whole-word stores and stores to buffered words run at one a cycle while at most two words are buffered and the write-combining buffer has room ("Interface and behaviour", section Throughput). With three words buffered, ready falls for a store to a buffered word too, because ready is set before the request is seen and so cannot count on a merge. A stream of partial stores to different words runs at one every two cycles, because each needs a read and a write of one single-port macro. That rate stays listed against the requirement of one load or store per cycle.
 
 Store link and miss requests
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
