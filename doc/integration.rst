@@ -87,7 +87,7 @@ Inside the top, ``clk_core`` drives two trees from its pin. A balanced spine of 
 Resets and start-up
 -------------------
 
-``rst_core_n`` and ``rst_fabric_n`` are active low and may be asserted at any time. Each must be held low for at least four cycles of its own clock with that clock running, and each may be applied alone. While a domain is in reset, none of its ports accepts a transfer. A core reset loses every store that has not yet been written on AXI, and a fabric reset alone loses no cacheable store but may set bits 4 to 7 of ``err_flags`` (an uncacheable store of that core was cut off and may or may not have reached its device). "Design specification", section Clocks and resets, gives the full effect of each reset.
+``rst_core_n`` and ``rst_fabric_n`` are active low and may be asserted at any time. A reset must be held low for at least four cycles of each clock, with both clocks running, and each reset may be applied alone. While a domain is in reset, none of its ports accepts a transfer. A core reset loses every store that has not yet been written on AXI, and a fabric reset alone loses no cacheable store but may set bits 4 to 7 of ``err_flags`` (an uncacheable store of that core was cut off and may or may not have reached its device). "Design specification", section Clocks and resets, gives the full effect of each reset.
 
 After a core reset the caches stay closed (``req_ready`` low on every core port) until they have keys from a fresh seed. The start-up is:
 

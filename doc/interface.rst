@@ -25,7 +25,7 @@ Clocks and resets
      - top
      - fabric-domain reset, active low, asynchronous at the pin and synchronized inside in two stages
 
-A reset must be held low for at least four cycles of its own clock, with that clock running. Each reset pin is synchronized in two stages, and all logic behind the synchronizer resets synchronously. The synchronized reset is asserted at the second rising edge after the pin falls, so registers are cleared at the third, and it is released at the second rising edge after the pin rises, so the third edge is the first with the logic running. From then until the reset ends, none of the domain's ports accepts a transfer (every ``ready`` output of that domain is low, and ``msg_ready`` is low while either domain is in reset).
+A reset must be held low for at least four cycles of each clock, with both clocks running. Each reset pin is synchronized in two stages, and all logic behind the synchronizer resets synchronously. The synchronized reset is asserted at the second rising edge after the pin falls, so registers are cleared at the third, and it is released at the second rising edge after the pin rises, so the third edge is the first with the logic running. No port of the domain takes a transfer at any rising edge from the third after the pin falls to the second after it rises (every ``ready`` output of that domain is low, and ``msg_ready`` is low while either domain is in reset and falls by the fourth rising edge of ``clk_fabric`` after ``rst_core_n`` falls).
 
 Either reset may be applied alone, at any time. The partition has the core reset only.
 
