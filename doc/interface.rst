@@ -129,7 +129,7 @@ Bit 31 clear is cacheable. Bit 31 set is uncacheable: the access goes to the AXI
 Hit latency
 ~~~~~~~~~~~
 
-A request accepted at the rising edge that ends cycle 0 is answered with ``rsp_valid`` high in cycle 4 (the response register is loaded at the edge that ends cycle 3), when it hits and no older request of the same port is still being served. Lock and unlock that hit take the same four cycles whether the line is locked or not, unless they change a lock bit (see below). Every response leaves its port in request order.
+A request accepted at the rising edge that ends cycle 0 is answered with ``rsp_valid`` high in cycle 4 (the response register is loaded at the edge that ends cycle 3), when it hits and every older request of the same port is answered by cycle 3 without squashing it (a miss, an uncacheable access or a lock change squashes the younger requests and replays them). Lock and unlock that hit take the same four cycles whether the line is locked or not, unless they change a lock bit (see below). Every response leaves its port in request order.
 
 Throughput
 ~~~~~~~~~~
@@ -151,7 +151,7 @@ Operations
    * - fetch or load, cacheable miss
      - the port stalls (``req_ready`` low), the line is read over AXI and written into the victim way, and the request is answered; a bus error answers with status 1 and writes nothing
    * - fetch or load, uncacheable
-     - the port stalls until every earlier store of this core has been acknowledged on AXI, then one AXI read of the bytes that ``ls_req_wstrb`` selects (a fetch reads all eight); no allocation
+     - the port stalls until every earlier store of this core has been acknowledged on AXI, then one AXI read of the bytes that ``ls_req_wstrb`` selects (a fetch reads all eight); no allocation; response bytes outside the strobes are undefined
    * - store, cacheable hit
      - the word is merged into the cache, and the store is sent to the write-combining buffer; answered at hit latency
    * - store, cacheable miss
@@ -161,7 +161,7 @@ Operations
    * - lock, lock enable set, cacheable
      - loads the line like a load if it misses and sets its lock bit; a line in way 7 is moved into ways 0 to 6; status 2 when every candidate slot in ways 0 to 6 holds another locked line
    * - unlock, lock enable set, cacheable
-     - clears the line's lock bit if it is present; a miss is not filled and is answered OK
+     - clears the line's lock bit if it is present; a miss is not filled and is answered OK at hit latency
    * - lock or unlock, lock enable clear or uncacheable address
      - no effect, status 3, at hit latency
 
@@ -183,7 +183,7 @@ Replacement age is two bits for each slot. A hit sets the age of its slot to 0. 
 Locks
 ~~~~~
 
-A lock that hits in ways 0 to 6 sets the lock bit. A lock that hits in way 7 moves the line into the victim of ways 0 to 6 (chosen as for a miss, over those seven candidates) and invalidates it in way 7; a lock that misses fills the line into ways 0 to 6 in the same way. When all seven candidates are valid and locked, the lock is refused with status 2 and the cache is unchanged. A lock or unlock that changes a lock bit, or moves a line out of way 7, is answered at hit latency and then stalls its port for at least one cycle, and every younger request of the port is replayed after it. A lock that misses is answered after its refill, like a load miss.
+A lock that hits in ways 0 to 6 sets the lock bit. A lock that hits in way 7 moves the line into the victim of ways 0 to 6 (chosen as for a miss, over those seven candidates) and invalidates it in way 7; a lock that misses fills the line into ways 0 to 6 in the same way. When all seven candidates are valid and locked, the lock is refused with status 2 and the cache is unchanged. A refused lock reads nothing and changes no age, even when it hits in way 7, and is answered at hit latency. A lock or unlock that changes a lock bit, or moves a line out of way 7, is answered at hit latency and then stalls its port for at least one cycle, and every younger request of the port is replayed after it. A lock that misses is answered after its refill, like a load miss.
 
 Order and hazards
 ~~~~~~~~~~~~~~~~~
@@ -394,7 +394,7 @@ The AXI port is in the fabric domain and carries 128-bit data. It has only the A
    * - uncacheable read
      - ``arlen`` 0; for strobes that cover a naturally aligned 1, 2, 4 or 8 bytes, ``araddr`` and ``arsize`` give exactly those bytes, else the 8-byte word is read
    * - uncacheable write
-     - ``awlen`` 0, ``awsize`` 3, the 8-byte aligned address, ``wstrb`` from the store's strobes in the addressed half of the bus
+     - ``awlen`` 0, ``awsize`` 3, the 8-byte aligned address, ``wstrb`` from the store's strobes in the addressed half of the bus; a store with no strobe set is not written
 
 A write burst starts only when both of its beats are ready in the fabric domain, so ``wvalid`` stays high from the first beat to the last. Read data is taken with ``rready`` high at all times; write responses with ``bready`` high at all times. Read and write responses may come in any order; the ID tells them apart. No two transactions in flight share an ID. Two line writes in flight never touch the same line, and each core has at most one uncacheable write in flight, so the order of one core's stores in memory never depends on the fabric. Uncacheable writes of different cores may be in flight together. Any response other than OKAY is an error.
 
