@@ -451,9 +451,9 @@ A packet is a header word and ``header[7:0]`` payload words. ``header[31:24]`` i
      - 1 word
      - clears the bits of ``err_flags`` that are set in the payload
 
-A packet of another type, or of a known type with another length, is taken in whole and has no effect, so the link never stalls on it. The link keeps the last interval and lock enables, and applies them again after a core reset. A fabric reset sets them to their reset values: interval 0 and every lock enable clear.
+Bits 31:8 of the lock-enable, invalidate and clear-errors payloads are ignored. A packet of another type, or of a known type with another length, is taken in whole and has no effect, so the link never stalls on it. The link keeps the last interval and lock enables, and applies them again after a core reset. A fabric reset sets them to their reset values: interval 0 and every lock enable clear.
 
-``msg_ready`` can also be low for a few fabric cycles while earlier commands wait to cross into the core domain. Commands take effect in the order of their packets.
+``msg_ready`` can also be low for up to 40 fabric cycles while earlier commands wait to cross into the core domain. Commands take effect in the order of their packets.
 
 .. list-table::
    :header-rows: 1
@@ -509,7 +509,7 @@ Where commands and sweeps meet, the outcome is as follows.
    * - clear-errors packet in the cycle in which the same flag is set
      - the flag stays set
    * - lock enable changed while locks or unlocks are in flight
-     - each lock or unlock uses the enable that the partition holds when the request reaches the select stage
+     - each lock or unlock uses the enable that the partition holds when the request reaches the select stage; a lock-enable packet is in force in the partitions at most 40 core cycles after its last word is taken
    * - lock enable cleared with lines locked
      - the lines stay locked, an unlock is ignored with status 3, and only a sweep or a new enable lets them go
 
