@@ -93,7 +93,7 @@ After a core reset the caches stay closed (``req_ready`` low on every core port)
 
 #. Run both clocks and release both resets.
 #. ``msg_seed_req`` is high. The security manager sends a seed packet, and the rekey interval and lock enables where they differ from the kept values. After the first reset of both domains the interval is 0 and every lock enable is clear. A fabric reset alone leaves the values in use, but clears the copies that the link sends again after a core reset, so the interval and lock enables must be sent again after every fabric reset.
-#. The seed starts a rekey of partitions 0 to 3 in order. Each takes about 90 core cycles (the 64-cycle tag sweep, 16 key writes and the handshake), and each core's ports open when its own partition is done.
+#. The seed starts a rekey of partitions 0 to 3 in order. A rekey closes an idle partition's ports for 87 core cycles (the 64-cycle tag sweep, 16 key writes and the handshake), and each core's ports open when its own partition is done.
 #. ``msg_seed_req`` falls when all four partitions have keys.
 
 The interval and lock enables survive a core reset, so after one only the seed has to be sent again.
@@ -157,7 +157,7 @@ The static drop limit is 1.9% at the top and 0.5% in a partition at the workload
 What software sees
 ------------------
 
-Sweeps clear valid and lock in every slot of the caches they select. A rekey sweeps both caches of one partition and loads new keys. It holds that core's ports for about 90 cycles, and afterwards every line of the core misses and every lock is gone. Software that needs constant-time access to locked lines must therefore lock them again after each rekey. A lock of a line that is already locked costs one hit and changes nothing, so periodic locking is cheap. The rekey interval is set in core cycles over the message link, and 0 stops periodic rekeys.
+Sweeps clear valid and lock in every slot of the caches they select. A rekey sweeps both caches of one partition and loads new keys. It closes an idle partition's ports for 87 core cycles, and afterwards every line of the core misses and every lock is gone. Software that needs constant-time access to locked lines must therefore lock them again after each rekey. A lock of a line that is already locked costs one hit and changes nothing, so periodic locking is cheap. The rekey interval is set in core cycles over the message link, and 0 stops periodic rekeys.
 
 An invalidate packet sweeps the caches whose bits are set. ``msg_ready`` stays low after the packet until every sweep it asked for is done, so the next packet that the security manager gets accepted marks the completion. The sweep waits for the miss in flight, so no line fetched before the invalidate is left in the cache.
 
@@ -171,7 +171,7 @@ BIST
 A March C- test covers every macro of both levels at functional speed.
 
 #. Put the block in ``func`` with both clocks at speed and ``scan_en`` and ``test_mode`` low.
-#. Raise ``bist_run`` and hold it high. The test takes about 2,600 core cycles.
+#. Raise ``bist_run`` only while no request is presented or outstanding on any core port, and hold it high. The ports close within 5 core cycles of its rising edge. The test takes 2,568 core cycles from the rising edge of ``bist_run`` to ``bist_done``.
 #. ``bist_done`` rises at the end. ``bist_fail`` is then high if any macro failed. Both stay until the next rising edge of ``bist_run`` or a core reset.
 #. Lower ``bist_run`` and apply a core reset before any request, because the test destroys the macros' contents. The core ports stay closed while the test runs.
 

@@ -530,7 +530,7 @@ Test ports
    * - ``test_mode``
      - in
      - 1
-     - opens every clock gate
+     - opens every clock gate; must be low in ``func``
    * - ``scan_in``, ``scan_out``
      - in, out
      - 8 in a partition, 36 at the top
@@ -538,7 +538,7 @@ Test ports
    * - ``bist_run``
      - in
      - 1
-     - a rising edge starts the March C- test of every macro; hold it high until ``bist_done``
+     - a rising edge starts the March C- test of every macro; hold it high until ``bist_done``; raise it only while no request is presented or outstanding on any core port, and the ports close within 5 core cycles of its rising edge
    * - ``bist_done``, ``bist_fail``
      - out
      - 1, 1

@@ -204,7 +204,7 @@ Test is full scan with clock gating. Every flop is swapped for its scan twin of 
 
 Mode ``shift`` holds ``scan_en`` and ``test_mode`` at 1 and runs both clocks at 100 MHz. The clock gates are ASAP7 ICG cells behind a wrapper, with ``test_mode`` on their test enable. Both test controls are constant in each mode, so the placer's repair leaves their nets alone. The stitch therefore builds their trees itself, with at most 12 loads on each buffer, and gives each partition pin of these trees a buffer of its own at the pin. Case analysis is lifted during the electrical repairs, so that the trees meet the slew limit.
 
-A March C- engine in each partition tests its 32 macros in parallel, and one at the top tests the two buffer macros. BIST runs at functional speed in ``func``. The longest test is that of the 256-word data macros, 10 x 256 = 2,560 accesses, so BIST takes about 2,600 core cycles. At the top, each buffer macro takes the engine's active flag through a register of its own beside the macro (``bist_select_wcb``, ``bist_select_refill``), which switches the macro's input multiplexers and holds off the macro's own users. The copy rises one cycle after the flag, together with the engine's first macro enable, which is also registered, and falls one cycle after the engine's flush. Taken straight from the engine's state decode, the flag had set the top's worst path, across the band to the east macro (run T14).
+A March C- engine in each partition tests its 32 macros in parallel, and one at the top tests the two buffer macros. BIST runs at functional speed in ``func``. The longest test is that of the 256-word data macros, 10 x 256 = 2,560 accesses, and the test takes 2,568 core cycles from the rising edge of ``bist_run`` to ``bist_done``. At the top, each buffer macro takes the engine's active flag through a register of its own beside the macro (``bist_select_wcb``, ``bist_select_refill``), which switches the macro's input multiplexers and holds off the macro's own users. The copy rises one cycle after the flag, together with the engine's first macro enable, which is also registered, and falls one cycle after the engine's flush. Taken straight from the engine's state decode, the flag had set the top's worst path, across the band to the east macro (run T14).
 
 Floorplan
 ---------
