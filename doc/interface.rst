@@ -183,7 +183,7 @@ Replacement age is two bits for each slot. A hit sets the age of its slot to 0. 
 Locks
 ~~~~~
 
-A lock that hits in ways 0 to 6 sets the lock bit. A lock that hits in way 7 moves the line into the victim of ways 0 to 6 (chosen as for a miss, over those seven candidates) and invalidates it in way 7; a lock that misses fills the line into ways 0 to 6 in the same way. When all seven candidates are valid and locked, the lock is refused with status 2 and the cache is unchanged. A refused lock reads nothing and changes no age, even when it hits in way 7, and is answered at hit latency. A lock or unlock that changes a lock bit, or moves a line out of way 7, is answered at hit latency and then stalls its port for at least one cycle, and every younger request of the port is replayed after it. A lock that misses is answered after its refill, like a load miss.
+A lock that hits in ways 0 to 6 sets the lock bit. A lock that hits in way 7 moves the line into the victim of ways 0 to 6 (chosen as for a miss, over those seven candidates) and invalidates it in way 7; a lock that misses fills the line into ways 0 to 6 in the same way. When all seven candidates are valid and locked, the lock is refused with status 2 and the cache is unchanged. A refused lock reads nothing and changes no age, even when it hits in way 7, and is answered at hit latency. A lock or unlock that changes a lock bit, or moves a line out of way 7, is answered at hit latency and then stalls its port for at least one cycle, and every younger request of the port is replayed after it. A lock that misses and is not refused is answered after its refill, like a load miss.
 
 Order and hazards
 ~~~~~~~~~~~~~~~~~

@@ -1229,7 +1229,7 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 
      - flat timing, functional mode: setup -45.5 on 518 endpoints, worst inside a partition; shift mode: -26.4 on 2 (rst_core_n into reset synchronizers); hold +7.0 in both; scan shift, four-state reset, March test (with its stuck-bit refusals), targets (utilization 62.6%, SLVT 7.0% and 11.1%), grid report pass, and the own drop run passes in the partition (0.411% and 0.271%) and at the top (0.693% and 0.710%)
 
-``signoff.csv`` is written by the sign-off command's ``--record`` option, not by hand. It holds the figures of both levels from the release run R2.
+``signoff.csv`` is written by the sign-off command's ``--record`` option, not by hand. It holds the figures of both levels from the release run R5.
 
 Records:
 
