@@ -22,6 +22,8 @@ Structure
 
 Every accepted request is given its expected data, status and latency by the model when it is accepted. Responses are checked in request order, and a hit that no older request of its port delays must be answered in exactly 4 cycles. A line read on AXI must be one the model predicts, and a predicted miss must be read. Each run ends by draining the write-combining buffer and comparing memory with the model.
 
+Every ready output of a domain must be low at each rising edge of its clock from the third after its reset pin falls to the second after the pin rises. For ``rst_core_n`` these are the core ports' ``req_ready``, and for ``rst_fabric_n`` they are ``axi_rready``, ``axi_bready`` and ``msg_ready``. The first reset of a run that breaks this is reported in full, and the others are counted in one error at the end of the run. A run stops at 20 errors, or at the number given with ``+error_limit=N``.
+
 Runs
 ----
 
@@ -45,9 +47,9 @@ A run is chosen with ``+test=NAME`` and ``+seed=N`` (1 unless given). The first 
    * - ``locks``
      - lock and unlock outcomes, refused locks, the move out of way 7, locks in the instruction cache, an invalidate that clears locks
    * - ``core_reset``
-     - two core resets in traffic with packets sent during them, an invalidate before the first seed with requests waiting at every port, accesses and evictions under the new keys
+     - two core resets in traffic with packets sent during them, an invalidate before the first seed with requests waiting at every port, accesses and evictions under the new keys, a reset with hits on every port
    * - ``fabric_reset``
-     - transfers held across fabric resets, the lost-store flag of every core, a reset in mixed traffic
+     - transfers held across fabric resets, the lost-store flag of every core, a reset in mixed traffic, a reset with hits running
    * - ``bus_errors``
      - errored refills and uncacheable reads, write errors and their ``err_flags`` bits
    * - ``message_link``
@@ -60,6 +62,21 @@ A run is chosen with ``+test=NAME`` and ``+seed=N`` (1 unless given). The first 
 The read order is checked in nine rounds at the end of ``miss_order``. The memory holds ``axi_arready`` low while a miss to a new line is sent on each of the eight miss channels, 100 cycles apart. The first six reads fill the places ahead of the port in the order sent, and the last two wait unpicked. Once ready rises, the read IDs must come in the order sent and then in the rotation of "Design specification", section AXI master, from the channel after the sixth, each with its channel's line address. The rounds leave the pointer at 4 to 7 with a waiting channel on each side of it, at 7 with both waiting channels below it, at 4 with both above it, and at 2 with one below it. Each of channels 0 to 5 waits in some round below the pointer and at most four below it, where a picker that loses bit 2 of the pointer in that channel's compare takes it for a channel above the pointer.
 
 Channels wait unpicked only behind six queued reads, and the picks that queued them have moved the pointer. The pointer's value after a core reset is therefore not checked. Channel 6 never waits while the pointer is 7 either, because only a pick of channel 6 as the last of the six leaves the pointer there.
+
+Reset phases
+------------
+
+The fall of a reset pin is placed at a set delay after an edge of either clock, and it is moved 80 ps later when it would land within 30 ps of a ``clk_fabric`` edge, so that the count of low edges is exact.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - phase
+     - passes when
+   * - ``core_reset``, ``fabric_reset``
+     - a six-cycle reset of the domain, falling between two edges while hits run on the core ports
+     - every ready output of the domain is low from the third edge after the fall to the second after the rise
 
 Figures
 -------

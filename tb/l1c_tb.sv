@@ -9,6 +9,7 @@ module l1c_tb;
   localparam int PORTS = 2 * PARTS;
   localparam real FABRIC_PERIOD_NS = 1.25;
   localparam real FABRIC_PHASE_NS = 0.317;
+  localparam real FABRIC_FIRST_EDGE_NS = FABRIC_PHASE_NS + FABRIC_PERIOD_NS / 2.0;
 
   logic clk_core;
   logic clk_fabric;
@@ -245,6 +246,15 @@ module l1c_tb;
   int core_reset_edges;
   int fabric_reset_edges;
   int core_reset_on_fabric;
+  int core_release_edges;
+  int fabric_release_edges;
+  int core_reset_held;
+  int fabric_reset_held;
+  bit core_window_seen;
+  bit fabric_window_seen;
+  int core_window_failures;
+  int fabric_window_failures;
+  longint reset_fall_cycle;
   bit reset_done;
   bit core_reset_acted;
   bit seed_since_reset;
@@ -556,13 +566,68 @@ module l1c_tb;
     invalidate_waiting = 1'b0;
   endfunction
 
+  function automatic string reset_edge_name(string pin, int low_edges, int high_edges);
+    if (low_edges > 0) begin
+      return $sformatf("edge %0d after %s fell", low_edges, pin);
+    end
+    return $sformatf("edge %0d after %s rose", high_edges, pin);
+  endfunction
+
+  // Every ready of a domain must be low at each edge from the third after its reset pin falls
+  // to the second after it rises. The first reset that breaks this is reported in full and the
+  // rest are counted, so that one fault does not use up the error limit.
+  function automatic void check_core_ready_window();
+    bit [PORTS-1:0] ready;
+    if (core_reset_edges == 1) begin
+      core_window_seen = 1'b0;
+    end
+    if (core_reset_edges < 3 && !(core_reset_held >= 3 && core_release_edges inside {[1:2]})) begin
+      return;
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      ready[port] = req_ready[port] === 1'b1;
+    end
+    if (ready == '0 || core_window_seen) begin
+      return;
+    end
+    core_window_seen = 1'b1;
+    core_window_failures++;
+    if (core_window_failures == 1) begin
+      report_error($sformatf("core ports ready %b (port 7 to 0) at the clk_core %s; every ready must be low from edge 3 after the fall to edge 2 after the rise",
+                             ready, reset_edge_name("rst_core_n", core_reset_edges, core_release_edges)));
+    end
+  endfunction
+
+  function automatic void check_fabric_ready_window();
+    if (fabric_reset_edges == 1) begin
+      fabric_window_seen = 1'b0;
+    end
+    if (fabric_reset_edges < 3 && !(fabric_reset_held >= 3 && fabric_release_edges inside {[1:2]})) begin
+      return;
+    end
+    if ((axi_rready !== 1'b1 && axi_bready !== 1'b1 && msg_ready !== 1'b1) || fabric_window_seen) begin
+      return;
+    end
+    fabric_window_seen = 1'b1;
+    fabric_window_failures++;
+    if (fabric_window_failures == 1) begin
+      report_error($sformatf("axi_rready %b, axi_bready %b, msg_ready %b at the clk_fabric %s; all must be low from edge 3 after the fall to edge 2 after the rise",
+                             axi_rready, axi_bready, msg_ready, reset_edge_name("rst_fabric_n", fabric_reset_edges, fabric_release_edges)));
+    end
+  endfunction
+
   // core clock: responses, then accepts, then the next requests
   always @(posedge clk_core) begin
     core_cycle++;
     if (!rst_core_n) begin
       core_reset_edges++;
+      core_release_edges = 0;
     end else begin
+      if (core_reset_edges > 0) begin
+        core_reset_held = core_reset_edges;
+      end
       core_reset_edges = 0;
+      core_release_edges++;
     end
 
     if (reset_done && rst_core_n) begin
@@ -584,11 +649,8 @@ module l1c_tb;
     if (core_reset_edges >= 4) begin
       core_reset_acted = 1'b1;
     end
+    check_core_ready_window();
     for (int port = 0; port < PORTS; port++) begin
-      if (core_reset_edges >= 4) begin
-        assert (req_ready[port] !== 1'b1)
-        else report_error($sformatf("port %0d ready while the core domain is in reset", port));
-      end
       if (core_reset_acted && rsp_valid[port] === 1'b1) begin
         check_response(port);
       end
@@ -655,8 +717,13 @@ module l1c_tb;
   always @(posedge clk_fabric) begin
     if (!rst_fabric_n) begin
       fabric_reset_edges++;
+      fabric_release_edges = 0;
     end else begin
+      if (fabric_reset_edges > 0) begin
+        fabric_reset_held = fabric_reset_edges;
+      end
       fabric_reset_edges = 0;
+      fabric_release_edges++;
     end
     if (!rst_core_n) begin
       core_reset_on_fabric++;
@@ -667,10 +734,11 @@ module l1c_tb;
     if (reset_done && rst_fabric_n && $isunknown(msg_ready)) begin
       report_error("msg_ready is unknown");
     end
-    if (fabric_reset_edges >= 4 || core_reset_on_fabric >= 6) begin
+    if (core_reset_on_fabric >= 6) begin
       assert (msg_ready !== 1'b1)
-      else report_error("msg_ready high while a domain is in reset");
+      else report_error("msg_ready high while the core domain is in reset");
     end
+    check_fabric_ready_window();
 
     if (invalidate_waiting && msg_ready === 1'b1) begin
       if (invalidate_edges == 0) begin
@@ -852,6 +920,46 @@ module l1c_tb;
     rst_fabric_n = 1'b1;
   endtask
 
+  // The pin falls now and rises rise_ns after the last of the given number of rising edges,
+  // so rise_ns must stay below the period. The caller places the fall against the clocks.
+  task automatic pulse_core_reset(int edges, real rise_ns);
+    reset_fall_cycle = core_cycle;
+    if (trace) begin
+      $display("%0d rst_core_n falls for %0d edges", core_cycle, edges);
+    end
+    rst_core_n = 1'b0;
+    repeat (edges) @(posedge clk_core);
+    #(rise_ns);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic pulse_fabric_reset(int edges, real rise_ns);
+    reset_fall_cycle = core_cycle;
+    if (trace) begin
+      $display("%0d rst_fabric_n falls for %0d edges", core_cycle, edges);
+    end
+    rst_fabric_n = 1'b0;
+    repeat (edges) @(posedge clk_fabric);
+    #(rise_ns);
+    rst_fabric_n = 1'b1;
+  endtask
+
+  // a fall that lands on a fabric edge would leave the count of low edges to chance
+  task automatic after_edge(bit core_clock, real delay_ns);
+    real phase;
+    if (core_clock) begin
+      @(posedge clk_core);
+    end else begin
+      @(posedge clk_fabric);
+    end
+    #(delay_ns);
+    phase = $realtime - FABRIC_FIRST_EDGE_NS;
+    phase = phase - FABRIC_PERIOD_NS * $floor(phase / FABRIC_PERIOD_NS);
+    if (phase < 0.03 || phase > FABRIC_PERIOD_NS - 0.03) begin
+      #(0.08);
+    end
+  endtask
+
   // Each run mixes its own name into the first seed. With one seed for all runs every
   // run would load the same keys, and half of the key bits would never be seen at 0.
   function automatic bit [127:0] run_salt(string name);
@@ -953,6 +1061,12 @@ module l1c_tb;
       if (!expected_uncached[index].stale) begin
         report_error($sformatf("uncacheable %s of %h never reached AXI", expected_uncached[index].write ? "write" : "read", expected_uncached[index].addr));
       end
+    end
+    if (core_window_failures > 1) begin
+      report_error($sformatf("core ports ready inside the reset window of %0d core resets in all", core_window_failures));
+    end
+    if (fabric_window_failures > 1) begin
+      report_error($sformatf("fabric ready outputs high inside the reset window of %0d fabric resets in all", fabric_window_failures));
     end
     $display("accepted %0d requests, %0d answered at hit latency, %0d line reads, %0d write bursts",
              total_accepted(), timed_responses, read_bursts, write_bursts);
@@ -1835,6 +1949,34 @@ module l1c_tb;
     wait_idle();
     crowd_cache(1, crowded, 400);
     evict_and_check(1, crowded);
+
+    // ready outputs at the entry of a six-cycle reset, with hits on every port
+    for (int core = 0; core < PARTS; core++) begin
+      fetch(core, code_address(core, 0));
+      load(core, data_address(core, 0));
+    end
+    wait_idle();
+    for (int core = 0; core < PARTS; core++) begin
+      for (int index = 0; index < 100; index++) begin
+        fetch(core, code_address(core, 0, index % 4));
+        load(core, data_address(core, 0, index % 4));
+      end
+    end
+    wait_cycles(20);
+    fork
+      begin
+        after_edge(1'b1, 0.3);
+        pulse_core_reset(6, 0.5);
+      end
+      begin
+        wait_cycles(3);
+        flush_queues();
+      end
+    join
+    send_seed(128'h5A5A_0F0F_1234_8765_CAFE_F00D_0BAD_BEEF);
+    wait_link_idle();
+    wait_seed_taken();
+    wait_idle();
     drain_and_check();
   endtask
 
@@ -1943,6 +2085,20 @@ module l1c_tb;
         load(core, store_address(core, 700 + index / 4, index % 4));
       end
     end
+    wait_idle();
+    repeat_reads_allowed = 1'b0;
+    send_clear_errors(8'hF0);
+
+    // ready outputs at the entry of a six-cycle reset, with hits running
+    for (int core = 0; core < PARTS; core++) begin
+      for (int index = 0; index < 40; index++) begin
+        fetch(core, code_address(core, index % 4, index % 4));
+        load(core, data_address(core, index % 4, (index + 1) % 4));
+      end
+    end
+    wait_cycles(10);
+    after_edge(1'b0, 0.4);
+    pulse_fabric_reset(6, 0.5);
     wait_idle();
     drain_and_check();
   endtask
@@ -2309,6 +2465,15 @@ module l1c_tb;
     core_reset_edges = 0;
     fabric_reset_edges = 0;
     core_reset_on_fabric = 0;
+    core_release_edges = 0;
+    fabric_release_edges = 0;
+    core_reset_held = 0;
+    fabric_reset_held = 0;
+    core_window_seen = 1'b0;
+    fabric_window_seen = 1'b0;
+    core_window_failures = 0;
+    fabric_window_failures = 0;
+    reset_fall_cycle = 0;
     timed_responses = 0;
     message_presenting = 1'b0;
     invalidate_waiting = 1'b0;
@@ -2330,6 +2495,7 @@ module l1c_tb;
     test_name = "random";
     void'($value$plusargs("test=%s", test_name));
     trace = $test$plusargs("trace");
+    void'($value$plusargs("error_limit=%d", error_limit));
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
