@@ -43,7 +43,7 @@ A run is chosen with ``+test=NAME`` and ``+seed=N`` (1 unless given). The first 
    * - ``store_stream``
      - store-hit streams with loads, two interleaved store-miss streams and their intake rate
    * - ``memory_order``
-     - store then load, fetch miss after a store, misses behind a busy buffer and another core's line register, the 256-cycle line-register timeout, uncacheable order
+     - store then load, fetch miss after a store, misses behind a busy buffer and another core's line register, the 256-cycle line-register timeout, uncacheable order, a line register that takes a store every 100 cycles
    * - ``locks``
      - lock and unlock outcomes, refused locks, the move out of way 7, locks in the instruction cache, an invalidate that clears locks
    * - ``core_reset``
@@ -77,6 +77,9 @@ The fall of a reset pin is placed at a set delay after an edge of either clock, 
    * - ``core_reset``, ``fabric_reset``
      - a six-cycle reset of the domain, falling between two edges while hits run on the core ports
      - every ready output of the domain is low from the third edge after the fall to the second after the rise
+   * - ``memory_order``
+     - core 0 stores one byte (``wstrb`` 0x04) to 0x16000008 every 100 cycles, 30 times, with nothing else running
+     - each store's byte, or a later store's, is in memory within 400 cycles of its acceptance, which leaves room for the line register's 256 cycles and the path to AXI
 
 Figures
 -------

@@ -1758,7 +1758,76 @@ module l1c_tb;
       load(core, device_address(core, 9), 8'h0F);
     end
     wait_idle();
+
+    line_register_bound();
     drain_and_check();
+  endtask
+
+  // One byte stored into the same line every 100 cycles. The register that took the first store
+  // must be written within a bound fixed by that store, and so must every later store. A store
+  // counts as written once its byte, or a later store's byte, is in memory.
+  task automatic line_register_bound();
+    localparam int STORES = 30;
+    localparam int BOUND = 400;
+    bit [31:0] address;
+    bit [7:0] initial_byte;
+    bit [7:0] newest;
+    bit [63:0] word;
+    longint accepted [STORES];
+    longint written [STORES];
+    int sent;
+    int late;
+    int first_late;
+    address = 32'h1600_0008;
+    word = memory_read(address[31:3]);
+    initial_byte = word[23:16];
+    sent = 0;
+    for (int index = 0; index < STORES; index++) begin
+      accepted[index] = -1;
+      written[index] = -1;
+    end
+    fork
+      for (int index = 0; index < STORES; index++) begin
+        store(0, address, 64'(8'(initial_byte + index + 1)) << 16, 8'h04);
+        wait_accepted(PORTS'(2));
+        accepted[index] = last_accept[1];
+        sent++;
+        wait_cycles(99);
+      end
+      begin
+        longint stop;
+        stop = core_cycle + STORES * 100 + 2 * BOUND;
+        while (core_cycle < stop) begin
+          @(negedge clk_core);
+          word = memory_read(address[31:3]);
+          newest = word[23:16] - initial_byte - 8'd1;
+          for (int index = 0; index < sent; index++) begin
+            if (written[index] < 0 && int'(newest) < STORES && int'(newest) >= index) begin
+              written[index] = core_cycle;
+            end
+          end
+        end
+      end
+    join
+
+    late = 0;
+    first_late = -1;
+    for (int index = 0; index < STORES; index++) begin
+      if (written[index] < 0 || written[index] - accepted[index] > BOUND) begin
+        late++;
+        if (first_late < 0) begin
+          first_late = index;
+        end
+      end
+    end
+    if (written[0] < 0 || written[0] - accepted[0] > BOUND) begin
+      report_error($sformatf("line %h first written on AXI at cycle %0d, its first store accepted at cycle %0d, not within %0d cycles",
+                             address & ~32'h1F, written[0], accepted[0], BOUND));
+    end
+    if (late > 0) begin
+      report_error($sformatf("%0d of %0d stores to %h, one every 100 cycles, not written on AXI within %0d cycles of acceptance (first: store %0d, accepted at cycle %0d, written at cycle %0d)",
+                             late, STORES, address, BOUND, first_late, accepted[first_late], written[first_late]));
+    end
   endtask
 
   task automatic test_locks();
