@@ -53,7 +53,7 @@ A run is chosen with ``+test=NAME`` and ``+seed=N`` (1 unless given). The first 
    * - ``bus_errors``
      - errored refills and uncacheable reads, write errors and their ``err_flags`` bits
    * - ``message_link``
-     - late and short seeds, a periodic rekey in traffic, unknown and malformed packets, lock enables by bit, an invalidate with a refill in flight
+     - late and short seeds, a periodic rekey in traffic, unknown and malformed packets, lock enables by bit, an invalidate with a refill in flight, invalidates followed by fabric resets
    * - ``uncached``
      - the March test and its reset, every uncacheable read size, uncacheable stores and loads
    * - ``random``
@@ -66,7 +66,7 @@ Channels wait unpicked only behind six queued reads, and the picks that queued t
 Reset phases
 ------------
 
-The fall of a reset pin is placed at a set delay after an edge of either clock, and it is moved 80 ps later when it would land within 30 ps of a ``clk_fabric`` edge, so that the count of low edges is exact.
+The fall of a reset pin is placed at a set delay after an edge of either clock, and it is moved 80 ps later when it would land within 30 ps of a ``clk_fabric`` edge, so that the count of low edges is exact. The sweep of an invalidate is seen at the ports as both ports of its partition closed for at least 64 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -77,6 +77,9 @@ The fall of a reset pin is placed at a set delay after an edge of either clock, 
    * - ``core_reset``, ``fabric_reset``
      - a six-cycle reset of the domain, falling between two edges while hits run on the core ports
      - every ready output of the domain is low from the third edge after the fall to the second after the rise
+   * - ``message_link``
+     - an invalidate of one data cache holding four lines, and a six-cycle fabric reset 0, 3, 8, 20, 40 or 60 fabric cycles after the packet's last word
+     - the partition sweeps, ``msg_ready`` rises at most 8 cycles before its ports open again, and the four lines miss afterwards
    * - ``memory_order``
      - core 0 stores one byte (``wstrb`` 0x04) to 0x16000008 every 100 cycles, 30 times, with nothing else running
      - each store's byte, or a later store's, is in memory within 400 cycles of its acceptance, which leaves room for the line register's 256 cycles and the path to AXI

@@ -2247,6 +2247,7 @@ module l1c_tb;
     bit [31:0] none [$];
     longint response_cycle;
     longint window_start;
+    int reset_offsets [6] = '{0, 3, 8, 20, 40, 60};
     watchdog_cycles = 45000;
     start_up();
 
@@ -2357,7 +2358,87 @@ module l1c_tb;
     load(3, data_address(3, 1));
     send_clear_errors(8'h00);
     wait_idle();
+
+    // invalidates taken whole, then six-cycle fabric resets
+    for (int round = 0; round < 6; round++) begin
+      invalidate_across_reset(round % PARTS, reset_offsets[round], round);
+    end
     drain_and_check();
+  endtask
+
+  // The sweep is seen at the ports as both ports of the partition closed for at least 64
+  // cycles. It is done a few cycles before the ports open again, so msg_ready may rise up to
+  // 8 cycles before they do.
+  task automatic invalidate_across_reset(int part, int offset, int round);
+    bit [31:0] lines [4];
+    int reads_before [4];
+    int port;
+    bit watching;
+    longint taken;
+    longint sweep_end;
+    longint start;
+    port = 2 * part + 1;
+    for (int index = 0; index < 4; index++) begin
+      lines[index] = data_address(part, 200 + 4 * round + index);
+      load(part, lines[index] + 32'(index) * 8);
+    end
+    wait_idle(PORTS'(1) << port);
+
+    watching = 1'b1;
+    sweep_end = -1;
+    fork
+      begin
+        int closed;
+        closed = 0;
+        while (watching) begin
+          @(negedge clk_core);
+          if (req_ready[2*part] === 1'b0 && req_ready[port] === 1'b0) begin
+            closed++;
+          end else begin
+            if (closed >= 64) begin
+              sweep_end = core_cycle - 1;
+            end
+            closed = 0;
+          end
+        end
+      end
+    join_none
+
+    send_invalidate(8'(1) << port);
+    wait (invalidate_waiting);
+    taken = core_cycle;
+    repeat (offset) @(posedge clk_fabric);
+    #(0.4);
+    pulse_fabric_reset(6, 0.5);
+    start = core_cycle;
+    while (invalidate_waiting && core_cycle - start < 3000) begin
+      @(negedge clk_core);
+    end
+    if (invalidate_waiting) begin
+      report_error($sformatf("msg_ready still low 3000 cycles after the fabric reset that followed the invalidate of partition %0d by %0d fabric cycles", part, offset));
+      finish_run();
+    end
+    wait_cycles(300);
+    watching = 1'b0;
+
+    if (sweep_end < 0) begin
+      report_error($sformatf("partition %0d never swept for the invalidate taken at cycle %0d, with a fabric reset %0d fabric cycles later; msg_ready rose at cycle %0d",
+                             part, taken, offset, invalidate_done_cycle));
+    end else if (invalidate_done_cycle < sweep_end - 8) begin
+      report_error($sformatf("msg_ready rose at cycle %0d, before partition %0d's sweep ended at cycle %0d (invalidate taken at cycle %0d, fabric reset %0d fabric cycles later)",
+                             invalidate_done_cycle, part, sweep_end, taken, offset));
+    end
+    for (int index = 0; index < 4; index++) begin
+      reads_before[index] = reads_seen[line_key(lines[index])];
+      load(part, lines[index]);
+    end
+    wait_idle(PORTS'(1) << port);
+    for (int index = 0; index < 4; index++) begin
+      if (reads_seen[line_key(lines[index])] == reads_before[index]) begin
+        report_error($sformatf("line %h still hit in partition %0d's data cache after the invalidate taken at cycle %0d, with a fabric reset %0d fabric cycles later",
+                               lines[index], part, taken, offset));
+      end
+    end
   endtask
 
   // the March test wipes every macro, so a core reset and a fresh seed follow it
