@@ -22,7 +22,7 @@ Structure
 
 Every accepted request is given its expected data, status and latency by the model when it is accepted. Responses are checked in request order, and a hit that no older request of its port delays must be answered in exactly 4 cycles. A line read on AXI must be one the model predicts, and a predicted miss must be read. Each run ends by draining the write-combining buffer and comparing memory with the model.
 
-Every ready output of a domain must be low at each rising edge of its clock from the third after its reset pin falls to the second after the pin rises. For ``rst_core_n`` these are the core ports' ``req_ready``, and for ``rst_fabric_n`` they are ``axi_rready``, ``axi_bready`` and ``msg_ready``. The first reset of a run that breaks this is reported in full, and the others are counted in one error at the end of the run. A run stops at 20 errors, or at the number given with ``+error_limit=N``.
+Every ready output of a domain must be low at each rising edge of its clock from the third after its reset pin falls to the second after the pin rises. For ``rst_core_n`` these are the core ports' ``req_ready``, and for ``rst_fabric_n`` they are ``axi_rready``, ``axi_bready`` and ``msg_ready``. The first reset of a run that breaks this is reported in full, and the others are counted in one error at the end of the run. The AXI slave counts every transfer accepted while ``rst_core_n`` is low as issued before that core reset. A run stops at 20 errors, or at the number given with ``+error_limit=N``.
 
 Runs
 ----
@@ -47,9 +47,9 @@ A run is chosen with ``+test=NAME`` and ``+seed=N`` (1 unless given). The first 
    * - ``locks``
      - lock and unlock outcomes, refused locks, the move out of way 7, locks in the instruction cache, an invalidate that clears locks
    * - ``core_reset``
-     - two core resets in traffic with packets sent during them, an invalidate before the first seed with requests waiting at every port, accesses and evictions under the new keys, a reset with hits on every port
+     - two core resets in traffic with packets sent during them, an invalidate before the first seed with requests waiting at every port, accesses and evictions under the new keys, four-cycle resets with misses and stores in flight, a reset with hits on every port
    * - ``fabric_reset``
-     - transfers held across fabric resets, the lost-store flag of every core, a reset in mixed traffic, a reset with hits running
+     - transfers held across fabric resets, the lost-store flag of every core, a reset in mixed traffic, a reset with hits running, four-cycle resets after lock-enable packets, answered line writes, a load miss and uncacheable stores
    * - ``bus_errors``
      - errored refills and uncacheable reads, write errors and their ``err_flags`` bits
    * - ``message_link``
@@ -63,10 +63,10 @@ The read order is checked in nine rounds at the end of ``miss_order``. The memor
 
 Channels wait unpicked only behind six queued reads, and the picks that queued them have moved the pointer. The pointer's value after a core reset is therefore not checked. Channel 6 never waits while the pointer is 7 either, because only a pick of channel 6 as the last of the six leaves the pointer there.
 
-Reset phases
-------------
+Reset and store-bound phases
+----------------------------
 
-The fall of a reset pin is placed at a set delay after an edge of either clock, and it is moved 80 ps later when it would land within 30 ps of a ``clk_fabric`` edge, so that the count of low edges is exact. The sweep of an invalidate is seen at the ports as both ports of its partition closed for at least 64 cycles.
+A four-cycle reset holds its pin low over exactly four rising edges of its own clock and raises it before the fifth. The fall is placed at a set delay after an edge of either clock, and it is moved 80 ps later when it would land within 30 ps of a ``clk_fabric`` edge, so that the count of low edges is exact. The sweep of an invalidate is seen at the ports as both ports of its partition closed for at least 64 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -77,12 +77,32 @@ The fall of a reset pin is placed at a set delay after an edge of either clock, 
    * - ``core_reset``, ``fabric_reset``
      - a six-cycle reset of the domain, falling between two edges while hits run on the core ports
      - every ready output of the domain is low from the third edge after the fall to the second after the rise
+   * - ``fabric_reset``
+     - lock-enable packets 0xFF and then 0x00, a four-cycle reset one or two fabric cycles after the last word
+     - a lock in a data cache and in an instruction cache afterwards is ignored (status 3)
+   * - ``fabric_reset``
+     - one store of each core, its line write answered at least 40 cycles before a four-cycle reset
+     - the line is not written again, and a load of it afterwards returns the stored data
+   * - ``fabric_reset``
+     - a lone line write of core c (0 to 3) answered c fabric edges before a four-cycle reset, and a load of the line sent with the reset
+     - the load returns the stored data, and the line is not read while a write of it is in flight
+   * - ``fabric_reset``
+     - a load miss (first 0x40004808 on core 2) taken about two cycles before a four-cycle reset, after a miss of another line, in six rounds with the fall 0.15, 0.45, 0.8 or 1.1 ns after a ``clk_fabric`` edge or 0.2 or 0.65 ns after a ``clk_core`` edge
+     - the load, and later hits of its line, return that line's data
+   * - ``fabric_reset``
+     - four cacheable stores and then an uncacheable store on every core, all answered, and a four-cycle reset of the idle block 50 cycles later, in three rounds and a fourth without the reset
+     - ``err_flags`` stays 0, and every uncacheable store reaches AXI within 1,000 cycles, after the line writes of its core's earlier stores are answered
+   * - ``core_reset``
+     - twelve stores and a load and fetch miss on every core in flight at a four-cycle reset, in two rounds, and a third round on a block that has just gone idle
+     - no AXI request is accepted from the second ``clk_fabric`` edge after the pin rises until the next seed, and no port responds to a request taken before the reset
    * - ``message_link``
      - an invalidate of one data cache holding four lines, and a six-cycle fabric reset 0, 3, 8, 20, 40 or 60 fabric cycles after the packet's last word
      - the partition sweeps, ``msg_ready`` rises at most 8 cycles before its ports open again, and the four lines miss afterwards
    * - ``memory_order``
      - core 0 stores one byte (``wstrb`` 0x04) to 0x16000008 every 100 cycles, 30 times, with nothing else running
      - each store's byte, or a later store's, is in memory within 400 cycles of its acceptance, which leaves room for the line register's 256 cycles and the path to AXI
+
+A line write answered just before a fabric reset may be written again, because its response can be lost with the reset, so only writes answered at least 40 cycles before it are counted.
 
 Figures
 -------

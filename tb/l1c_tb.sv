@@ -255,6 +255,7 @@ module l1c_tb;
   int core_window_failures;
   int fabric_window_failures;
   longint reset_fall_cycle;
+  bit [7:0] err_reported;
   bit reset_done;
   bit core_reset_acted;
   bit seed_since_reset;
@@ -641,9 +642,10 @@ module l1c_tb;
       end
       if ($isunknown({err_flags, msg_seed_req, bist_done, bist_fail})) begin
         report_error("err_flags, msg_seed_req or a BIST output is unknown");
-      end else if ((err_flags & ~err_allowed) != 0) begin
+      end else if ((err_flags & ~err_allowed & ~err_reported) != 0) begin
         report_error($sformatf("err_flags %b set where no error was caused", err_flags));
       end
+      err_reported = err_flags & ~err_allowed;
     end
 
     if (core_reset_edges >= 4) begin
@@ -2019,7 +2021,21 @@ module l1c_tb;
     crowd_cache(1, crowded, 400);
     evict_and_check(1, crowded);
 
+    // four-cycle resets with misses and stores crossing to the fabric
+    read_delay_min = 100;
+    read_delay_max = 200;
+    write_delay_min = 100;
+    write_delay_max = 200;
+    reorder = 1'b1;
+    for (int round = 0; round < 3; round++) begin
+      short_core_reset(round);
+    end
+
     // ready outputs at the entry of a six-cycle reset, with hits on every port
+    read_delay_min = 2;
+    read_delay_max = 6;
+    write_delay_min = 2;
+    write_delay_max = 6;
     for (int core = 0; core < PARTS; core++) begin
       fetch(core, code_address(core, 0));
       load(core, data_address(core, 0));
@@ -2049,11 +2065,61 @@ module l1c_tb;
     drain_and_check();
   endtask
 
+  // With the partitions closed until the next seed, the block has no request of its own to
+  // issue after the reset. Only the transfers issued before it may still be answered.
+  task automatic short_core_reset(int round);
+    int base;
+    longint handshakes;
+    longint start;
+    base = 1100 + 40 * round;
+    for (int core = 0; core < PARTS; core++) begin
+      for (int index = 0; index < 12; index++) begin
+        store(core, store_address(core, base + index, index % 4), pattern(core, base + index));
+      end
+      load(core, data_address(core, base, 1));
+      fetch(core, code_address(core, base, 2));
+    end
+    wait_accepted('1);
+    wait_cycles(10 + 15 * round);
+
+    // the last round resets a block that has just gone idle
+    if (round == 2) begin
+      wait_idle();
+      while (axi_pending != 0) begin
+        @(negedge clk_core);
+      end
+      wait_cycles(5);
+    end
+    after_edge(1'b1, 0.2 + 0.3 * round);
+    pulse_core_reset(4, 0.5);
+    repeat (2) @(posedge clk_fabric);
+    handshakes = address_handshakes;
+    start = core_cycle;
+    while (axi_pending != 0 && core_cycle - start < 3000) begin
+      @(negedge clk_core);
+    end
+    wait_cycles(100);
+    if (address_handshakes != handshakes) begin
+      report_error($sformatf("%0d AXI requests issued after the four-cycle core reset at cycle %0d, before any core request was taken again (last: %s %h)",
+                             address_handshakes - handshakes, reset_fall_cycle, last_handshake_write ? "write" : "read", last_handshake_address));
+    end
+    send_seed({$urandom(), $urandom(), $urandom(), $urandom()});
+    wait_link_idle();
+    wait_seed_taken();
+    for (int core = 0; core < PARTS; core++) begin
+      load(core, data_address(core, base + 30, 0));
+      store(core, store_address(core, base + 30, 1), pattern(core, base + 30));
+      load(core, store_address(core, base + 30, 1));
+      fetch(core, code_address(core, base + 30, 3));
+    end
+    wait_idle();
+  endtask
+
   task automatic test_fabric_reset();
     bit [31:0] device_load;
     bit [31:0] device_store;
     bit [31:0] miss_line;
-    watchdog_cycles = 20000;
+    watchdog_cycles = 30000;
     start_up(8'hFF);
     warm_caches(4);
 
@@ -2169,7 +2235,165 @@ module l1c_tb;
     after_edge(1'b0, 0.4);
     pulse_fabric_reset(6, 0.5);
     wait_idle();
+
+    short_fabric_resets();
     drain_and_check();
+  endtask
+
+  // Fabric resets of the minimum length, four edges of clk_fabric, placed at several phases of
+  // both clocks. Every packet, refill, line write and uncacheable store that the block took
+  // before the reset must act exactly once.
+  task automatic short_fabric_resets();
+    bit [31:0] first_line;
+    bit [31:0] miss_line;
+    bit [31:0] address;
+    longint accepted_before;
+    int port;
+    int core;
+    int written [PARTS];
+    bit issued;
+    bit core_aligned [6] = '{1'b0, 1'b0, 1'b0, 1'b0, 1'b1, 1'b1};
+    real fall_delay [6] = '{0.15, 0.45, 0.8, 1.1, 0.2, 0.65};
+    real rise_delay [6] = '{0.3, 0.9, 0.6, 0.2, 1.0, 0.45};
+
+    // two lock-enable packets still in the command path
+    send_packet(MSG_LOCK_ENABLE, '{32'h0000_00FF});
+    send_packet(MSG_LOCK_ENABLE, '{32'h0000_0000});
+    while (message_queue.size() > 0 || message_presenting) begin
+      @(posedge clk_fabric);
+    end
+    after_edge(1'b0, 0.3);
+    pulse_fabric_reset(4, 0.6);
+    wait_link_idle();
+    wait_cycles(100);
+    push(1, OP_LOCK, data_address(0, 1));
+    push(6, OP_LOCK, code_address(3, 0));
+    wait_idle();
+
+    // line writes answered well before the reset
+    for (core = 0; core < PARTS; core++) begin
+      store(core, store_address(core, 60, core), pattern(core, 60));
+    end
+    wait_idle();
+    for (core = 0; core < PARTS; core++) begin
+      wait_written(store_address(core, 60, core), 1000);
+    end
+    wait_cycles(40);
+    for (core = 0; core < PARTS; core++) begin
+      written[core] = writes_seen[line_key(store_address(core, 60, core))];
+    end
+    after_edge(1'b1, 0.7);
+    pulse_fabric_reset(4, 0.8);
+    wait_cycles(300);
+    for (core = 0; core < PARTS; core++) begin
+      load(core, store_address(core, 60, core));
+    end
+    wait_idle();
+    for (core = 0; core < PARTS; core++) begin
+      address = store_address(core, 60, core);
+      if (writes_seen[line_key(address)] != written[core]) begin
+        report_error($sformatf("line %h written %0d more times on AXI after the fabric reset at cycle %0d, though its one write was answered before it",
+                               address & ~32'h1F, writes_seen[line_key(address)] - written[core], reset_fall_cycle));
+      end
+    end
+
+    // a line write answered 0 to 3 edges before the reset, and a miss of the line behind it
+    for (int round = 0; round < 4; round++) begin
+      int waited;
+      core = round;
+      address = store_address(core, 64 + round, round % 4);
+      store(core, address, pattern(core, 64 + round));
+      waited = 0;
+      while (memory_read(address[31:3]) != pattern(core, 64 + round) && waited < 2000) begin
+        @(posedge clk_fabric);
+        waited++;
+      end
+      if (waited >= 2000) begin
+        report_error($sformatf("lone store to %h not written on AXI within 2000 fabric cycles", address));
+      end
+      repeat (round) @(posedge clk_fabric);
+      #(0.3);
+      load(core, address);
+      pulse_fabric_reset(4, 0.5);
+      wait_idle(PORTS'(1) << (2 * core + 1));
+    end
+
+    // a load miss in flight, about two cycles after it was taken
+    for (int round = 0; round < 6; round++) begin
+      core = (round + 2) % PARTS;
+      port = 2 * core + 1;
+      first_line = 32'h4000_4000 + 32'(round) * 32'h2000;
+      miss_line = first_line + 32'h800;
+      load(core, first_line);
+      wait_idle(PORTS'(1) << port);
+      accepted_before = accepted_count[port];
+      load(core, miss_line + 8);
+      while (accepted_count[port] == accepted_before) begin
+        @(negedge clk_core);
+      end
+      allow_line_read(miss_line);
+      wait_cycles(1);
+      after_edge(core_aligned[round], fall_delay[round]);
+      pulse_fabric_reset(4, rise_delay[round]);
+      wait_idle(PORTS'(1) << port);
+      load(core, miss_line);
+      load(core, miss_line + 24);
+      load(core, first_line + 8);
+      wait_idle(PORTS'(1) << port);
+    end
+
+    // uncacheable stores answered, then resets of the idle block, and a doorbell after
+    // line writes in each round
+    for (int round = 0; round < 4; round++) begin
+      for (core = 0; core < PARTS; core++) begin
+        for (int index = 0; index < 4; index++) begin
+          store(core, store_address(core, 40 + 4 * round + index, index), pattern(core, 40 + 4 * round + index));
+        end
+        store(core, device_address(core, 40 + round), pattern(core, 80 + round), 8'hFF);
+      end
+      wait_idle();
+      wait_uncached_written(1000, issued);
+      for (core = 0; core < PARTS && issued; core++) begin
+        wait_written(device_address(core, 40 + round), 500);
+      end
+      if (round < 3) begin
+        wait_cycles(50);
+        after_edge(round[0], fall_delay[round + 1]);
+        pulse_fabric_reset(4, rise_delay[round]);
+        wait_cycles(20);
+      end
+    end
+  endtask
+
+  // uncacheable stores taken since the last reset must all reach AXI
+  task automatic wait_uncached_written(int limit, output bit issued);
+    longint start;
+    bit waiting;
+    start = core_cycle;
+    issued = 1'b0;
+    forever begin
+      waiting = 1'b0;
+      foreach (expected_uncached[index]) begin
+        if (expected_uncached[index].write && !expected_uncached[index].stale) begin
+          waiting = 1'b1;
+        end
+      end
+      if (!waiting) begin
+        issued = 1'b1;
+        return;
+      end
+      if (core_cycle - start > limit) begin
+        foreach (expected_uncached[index]) begin
+          if (expected_uncached[index].write && !expected_uncached[index].stale) begin
+            report_error($sformatf("uncacheable store of core %0d to %h not issued on AXI %0d cycles after it was answered (last fabric reset at cycle %0d)",
+                                   expected_uncached[index].core, expected_uncached[index].addr, limit, reset_fall_cycle));
+            expected_uncached[index].stale = 1'b1;
+          end
+        end
+        return;
+      end
+      @(negedge clk_core);
+    end
   endtask
 
   task automatic test_bus_errors();
@@ -2624,6 +2848,7 @@ module l1c_tb;
     core_window_failures = 0;
     fabric_window_failures = 0;
     reset_fall_cycle = 0;
+    err_reported = '0;
     timed_responses = 0;
     message_presenting = 1'b0;
     invalidate_waiting = 1'b0;

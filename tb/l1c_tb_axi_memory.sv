@@ -441,7 +441,7 @@ module l1c_tb_axi_memory
       core_reset_edges = 0;
       core_running_edges++;
     end
-    if (core_reset_edges == 4) begin
+    if (core_reset_edges > 0) begin
       mark_old();
     end
 
@@ -521,6 +521,9 @@ module l1c_tb_axi_memory
         check_read_request();
         reads.push_back(read);
         read_bursts++;
+        address_handshakes++;
+        last_handshake_address = araddr;
+        last_handshake_write = 1'b0;
       end
 
       // write requests and data
@@ -551,6 +554,9 @@ module l1c_tb_axi_memory
 
         write_addresses.push_back(write);
         count_in_flight(awaddr, 1);
+        address_handshakes++;
+        last_handshake_address = awaddr;
+        last_handshake_write = 1'b1;
         if (writes_seen.exists(line_key(awaddr))) begin
           writes_seen[line_key(awaddr)]++;
         end else begin

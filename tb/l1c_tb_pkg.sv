@@ -88,6 +88,11 @@ package l1c_tb_pkg;
   longint write_beats = 0;
   longint read_bursts = 0;
 
+  // address handshakes on AR and AW, and the last of them
+  longint address_handshakes = 0;
+  bit [31:0] last_handshake_address;
+  bit last_handshake_write;
+
   // read address channel held low, and the read requests seen while watched
   bit hold_read_address = 1'b0;
   bit watch_read_ids = 1'b0;
