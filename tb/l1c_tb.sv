@@ -9,6 +9,7 @@ module l1c_tb;
   localparam int PORTS = 2 * PARTS;
   localparam real FABRIC_PERIOD_NS = 1.25;
   localparam real FABRIC_PHASE_NS = 0.317;
+  localparam real FABRIC_FIRST_EDGE_NS = FABRIC_PHASE_NS + FABRIC_PERIOD_NS / 2.0;
 
   logic clk_core;
   logic clk_fabric;
@@ -245,6 +246,16 @@ module l1c_tb;
   int core_reset_edges;
   int fabric_reset_edges;
   int core_reset_on_fabric;
+  int core_release_edges;
+  int fabric_release_edges;
+  int core_reset_held;
+  int fabric_reset_held;
+  bit core_window_seen;
+  bit fabric_window_seen;
+  int core_window_failures;
+  int fabric_window_failures;
+  longint reset_fall_cycle;
+  bit [7:0] err_reported;
   bit reset_done;
   bit core_reset_acted;
   bit seed_since_reset;
@@ -556,13 +567,68 @@ module l1c_tb;
     invalidate_waiting = 1'b0;
   endfunction
 
+  function automatic string reset_edge_name(string pin, int low_edges, int high_edges);
+    if (low_edges > 0) begin
+      return $sformatf("edge %0d after %s fell", low_edges, pin);
+    end
+    return $sformatf("edge %0d after %s rose", high_edges, pin);
+  endfunction
+
+  // Every ready of a domain must be low at each edge from the third after its reset pin falls
+  // to the second after it rises. The first reset that breaks this is reported in full and the
+  // rest are counted, so that one fault does not use up the error limit.
+  function automatic void check_core_ready_window();
+    bit [PORTS-1:0] ready;
+    if (core_reset_edges == 1) begin
+      core_window_seen = 1'b0;
+    end
+    if (core_reset_edges < 3 && !(core_reset_held >= 3 && core_release_edges inside {[1:2]})) begin
+      return;
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      ready[port] = req_ready[port] === 1'b1;
+    end
+    if (ready == '0 || core_window_seen) begin
+      return;
+    end
+    core_window_seen = 1'b1;
+    core_window_failures++;
+    if (core_window_failures == 1) begin
+      report_error($sformatf("core ports ready %b (port 7 to 0) at the clk_core %s; every ready must be low from edge 3 after the fall to edge 2 after the rise",
+                             ready, reset_edge_name("rst_core_n", core_reset_edges, core_release_edges)));
+    end
+  endfunction
+
+  function automatic void check_fabric_ready_window();
+    if (fabric_reset_edges == 1) begin
+      fabric_window_seen = 1'b0;
+    end
+    if (fabric_reset_edges < 3 && !(fabric_reset_held >= 3 && fabric_release_edges inside {[1:2]})) begin
+      return;
+    end
+    if ((axi_rready !== 1'b1 && axi_bready !== 1'b1 && msg_ready !== 1'b1) || fabric_window_seen) begin
+      return;
+    end
+    fabric_window_seen = 1'b1;
+    fabric_window_failures++;
+    if (fabric_window_failures == 1) begin
+      report_error($sformatf("axi_rready %b, axi_bready %b, msg_ready %b at the clk_fabric %s; all must be low from edge 3 after the fall to edge 2 after the rise",
+                             axi_rready, axi_bready, msg_ready, reset_edge_name("rst_fabric_n", fabric_reset_edges, fabric_release_edges)));
+    end
+  endfunction
+
   // core clock: responses, then accepts, then the next requests
   always @(posedge clk_core) begin
     core_cycle++;
     if (!rst_core_n) begin
       core_reset_edges++;
+      core_release_edges = 0;
     end else begin
+      if (core_reset_edges > 0) begin
+        core_reset_held = core_reset_edges;
+      end
       core_reset_edges = 0;
+      core_release_edges++;
     end
 
     if (reset_done && rst_core_n) begin
@@ -576,19 +642,17 @@ module l1c_tb;
       end
       if ($isunknown({err_flags, msg_seed_req, bist_done, bist_fail})) begin
         report_error("err_flags, msg_seed_req or a BIST output is unknown");
-      end else if ((err_flags & ~err_allowed) != 0) begin
+      end else if ((err_flags & ~err_allowed & ~err_reported) != 0) begin
         report_error($sformatf("err_flags %b set where no error was caused", err_flags));
       end
+      err_reported = err_flags & ~err_allowed;
     end
 
     if (core_reset_edges >= 4) begin
       core_reset_acted = 1'b1;
     end
+    check_core_ready_window();
     for (int port = 0; port < PORTS; port++) begin
-      if (core_reset_edges >= 4) begin
-        assert (req_ready[port] !== 1'b1)
-        else report_error($sformatf("port %0d ready while the core domain is in reset", port));
-      end
       if (core_reset_acted && rsp_valid[port] === 1'b1) begin
         check_response(port);
       end
@@ -655,8 +719,13 @@ module l1c_tb;
   always @(posedge clk_fabric) begin
     if (!rst_fabric_n) begin
       fabric_reset_edges++;
+      fabric_release_edges = 0;
     end else begin
+      if (fabric_reset_edges > 0) begin
+        fabric_reset_held = fabric_reset_edges;
+      end
       fabric_reset_edges = 0;
+      fabric_release_edges++;
     end
     if (!rst_core_n) begin
       core_reset_on_fabric++;
@@ -667,10 +736,11 @@ module l1c_tb;
     if (reset_done && rst_fabric_n && $isunknown(msg_ready)) begin
       report_error("msg_ready is unknown");
     end
-    if (fabric_reset_edges >= 4 || core_reset_on_fabric >= 6) begin
+    if (core_reset_on_fabric >= 6) begin
       assert (msg_ready !== 1'b1)
-      else report_error("msg_ready high while a domain is in reset");
+      else report_error("msg_ready high while the core domain is in reset");
     end
+    check_fabric_ready_window();
 
     if (invalidate_waiting && msg_ready === 1'b1) begin
       if (invalidate_edges == 0) begin
@@ -852,6 +922,46 @@ module l1c_tb;
     rst_fabric_n = 1'b1;
   endtask
 
+  // The pin falls now and rises rise_ns after the last of the given number of rising edges,
+  // so rise_ns must stay below the period. The caller places the fall against the clocks.
+  task automatic pulse_core_reset(int edges, real rise_ns);
+    reset_fall_cycle = core_cycle;
+    if (trace) begin
+      $display("%0d rst_core_n falls for %0d edges", core_cycle, edges);
+    end
+    rst_core_n = 1'b0;
+    repeat (edges) @(posedge clk_core);
+    #(rise_ns);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic pulse_fabric_reset(int edges, real rise_ns);
+    reset_fall_cycle = core_cycle;
+    if (trace) begin
+      $display("%0d rst_fabric_n falls for %0d edges", core_cycle, edges);
+    end
+    rst_fabric_n = 1'b0;
+    repeat (edges) @(posedge clk_fabric);
+    #(rise_ns);
+    rst_fabric_n = 1'b1;
+  endtask
+
+  // a fall that lands on a fabric edge would leave the count of low edges to chance
+  task automatic after_edge(bit core_clock, real delay_ns);
+    real phase;
+    if (core_clock) begin
+      @(posedge clk_core);
+    end else begin
+      @(posedge clk_fabric);
+    end
+    #(delay_ns);
+    phase = $realtime - FABRIC_FIRST_EDGE_NS;
+    phase = phase - FABRIC_PERIOD_NS * $floor(phase / FABRIC_PERIOD_NS);
+    if (phase < 0.03 || phase > FABRIC_PERIOD_NS - 0.03) begin
+      #(0.08);
+    end
+  endtask
+
   // Each run mixes its own name into the first seed. With one seed for all runs every
   // run would load the same keys, and half of the key bits would never be seen at 0.
   function automatic bit [127:0] run_salt(string name);
@@ -953,6 +1063,12 @@ module l1c_tb;
       if (!expected_uncached[index].stale) begin
         report_error($sformatf("uncacheable %s of %h never reached AXI", expected_uncached[index].write ? "write" : "read", expected_uncached[index].addr));
       end
+    end
+    if (core_window_failures > 1) begin
+      report_error($sformatf("core ports ready inside the reset window of %0d core resets in all", core_window_failures));
+    end
+    if (fabric_window_failures > 1) begin
+      report_error($sformatf("fabric ready outputs high inside the reset window of %0d fabric resets in all", fabric_window_failures));
     end
     $display("accepted %0d requests, %0d answered at hit latency, %0d line reads, %0d write bursts",
              total_accepted(), timed_responses, read_bursts, write_bursts);
@@ -1644,7 +1760,76 @@ module l1c_tb;
       load(core, device_address(core, 9), 8'h0F);
     end
     wait_idle();
+
+    line_register_bound();
     drain_and_check();
+  endtask
+
+  // One byte stored into the same line every 100 cycles. The register that took the first store
+  // must be written within a bound fixed by that store, and so must every later store. A store
+  // counts as written once its byte, or a later store's byte, is in memory.
+  task automatic line_register_bound();
+    localparam int STORES = 30;
+    localparam int BOUND = 400;
+    bit [31:0] address;
+    bit [7:0] initial_byte;
+    bit [7:0] newest;
+    bit [63:0] word;
+    longint accepted [STORES];
+    longint written [STORES];
+    int sent;
+    int late;
+    int first_late;
+    address = 32'h1600_0008;
+    word = memory_read(address[31:3]);
+    initial_byte = word[23:16];
+    sent = 0;
+    for (int index = 0; index < STORES; index++) begin
+      accepted[index] = -1;
+      written[index] = -1;
+    end
+    fork
+      for (int index = 0; index < STORES; index++) begin
+        store(0, address, 64'(8'(initial_byte + index + 1)) << 16, 8'h04);
+        wait_accepted(PORTS'(2));
+        accepted[index] = last_accept[1];
+        sent++;
+        wait_cycles(99);
+      end
+      begin
+        longint stop;
+        stop = core_cycle + STORES * 100 + 2 * BOUND;
+        while (core_cycle < stop) begin
+          @(negedge clk_core);
+          word = memory_read(address[31:3]);
+          newest = word[23:16] - initial_byte - 8'd1;
+          for (int index = 0; index < sent; index++) begin
+            if (written[index] < 0 && int'(newest) < STORES && int'(newest) >= index) begin
+              written[index] = core_cycle;
+            end
+          end
+        end
+      end
+    join
+
+    late = 0;
+    first_late = -1;
+    for (int index = 0; index < STORES; index++) begin
+      if (written[index] < 0 || written[index] - accepted[index] > BOUND) begin
+        late++;
+        if (first_late < 0) begin
+          first_late = index;
+        end
+      end
+    end
+    if (written[0] < 0 || written[0] - accepted[0] > BOUND) begin
+      report_error($sformatf("line %h first written on AXI at cycle %0d, its first store accepted at cycle %0d, not within %0d cycles",
+                             address & ~32'h1F, written[0], accepted[0], BOUND));
+    end
+    if (late > 0) begin
+      report_error($sformatf("%0d of %0d stores to %h, one every 100 cycles, not written on AXI within %0d cycles of acceptance (first: store %0d, accepted at cycle %0d, written at cycle %0d)",
+                             late, STORES, address, BOUND, first_late, accepted[first_late], written[first_late]));
+    end
   endtask
 
   task automatic test_locks();
@@ -1835,14 +2020,106 @@ module l1c_tb;
     wait_idle();
     crowd_cache(1, crowded, 400);
     evict_and_check(1, crowded);
+
+    // four-cycle resets with misses and stores crossing to the fabric
+    read_delay_min = 100;
+    read_delay_max = 200;
+    write_delay_min = 100;
+    write_delay_max = 200;
+    reorder = 1'b1;
+    for (int round = 0; round < 3; round++) begin
+      short_core_reset(round);
+    end
+
+    // ready outputs at the entry of a six-cycle reset, with hits on every port
+    read_delay_min = 2;
+    read_delay_max = 6;
+    write_delay_min = 2;
+    write_delay_max = 6;
+    for (int core = 0; core < PARTS; core++) begin
+      fetch(core, code_address(core, 0));
+      load(core, data_address(core, 0));
+    end
+    wait_idle();
+    for (int core = 0; core < PARTS; core++) begin
+      for (int index = 0; index < 100; index++) begin
+        fetch(core, code_address(core, 0, index % 4));
+        load(core, data_address(core, 0, index % 4));
+      end
+    end
+    wait_cycles(20);
+    fork
+      begin
+        after_edge(1'b1, 0.3);
+        pulse_core_reset(6, 0.5);
+      end
+      begin
+        wait_cycles(3);
+        flush_queues();
+      end
+    join
+    send_seed(128'h5A5A_0F0F_1234_8765_CAFE_F00D_0BAD_BEEF);
+    wait_link_idle();
+    wait_seed_taken();
+    wait_idle();
     drain_and_check();
+  endtask
+
+  // With the partitions closed until the next seed, the block has no request of its own to
+  // issue after the reset. Only the transfers issued before it may still be answered.
+  task automatic short_core_reset(int round);
+    int base;
+    longint handshakes;
+    longint start;
+    base = 1100 + 40 * round;
+    for (int core = 0; core < PARTS; core++) begin
+      for (int index = 0; index < 12; index++) begin
+        store(core, store_address(core, base + index, index % 4), pattern(core, base + index));
+      end
+      load(core, data_address(core, base, 1));
+      fetch(core, code_address(core, base, 2));
+    end
+    wait_accepted('1);
+    wait_cycles(10 + 15 * round);
+
+    // the last round resets a block that has just gone idle
+    if (round == 2) begin
+      wait_idle();
+      while (axi_pending != 0) begin
+        @(negedge clk_core);
+      end
+      wait_cycles(5);
+    end
+    after_edge(1'b1, 0.2 + 0.3 * round);
+    pulse_core_reset(4, 0.5);
+    repeat (2) @(posedge clk_fabric);
+    handshakes = address_handshakes;
+    start = core_cycle;
+    while (axi_pending != 0 && core_cycle - start < 3000) begin
+      @(negedge clk_core);
+    end
+    wait_cycles(100);
+    if (address_handshakes != handshakes) begin
+      report_error($sformatf("%0d AXI requests issued after the four-cycle core reset at cycle %0d, before any core request was taken again (last: %s %h)",
+                             address_handshakes - handshakes, reset_fall_cycle, last_handshake_write ? "write" : "read", last_handshake_address));
+    end
+    send_seed({$urandom(), $urandom(), $urandom(), $urandom()});
+    wait_link_idle();
+    wait_seed_taken();
+    for (int core = 0; core < PARTS; core++) begin
+      load(core, data_address(core, base + 30, 0));
+      store(core, store_address(core, base + 30, 1), pattern(core, base + 30));
+      load(core, store_address(core, base + 30, 1));
+      fetch(core, code_address(core, base + 30, 3));
+    end
+    wait_idle();
   endtask
 
   task automatic test_fabric_reset();
     bit [31:0] device_load;
     bit [31:0] device_store;
     bit [31:0] miss_line;
-    watchdog_cycles = 20000;
+    watchdog_cycles = 30000;
     start_up(8'hFF);
     warm_caches(4);
 
@@ -1944,7 +2221,179 @@ module l1c_tb;
       end
     end
     wait_idle();
+    repeat_reads_allowed = 1'b0;
+    send_clear_errors(8'hF0);
+
+    // ready outputs at the entry of a six-cycle reset, with hits running
+    for (int core = 0; core < PARTS; core++) begin
+      for (int index = 0; index < 40; index++) begin
+        fetch(core, code_address(core, index % 4, index % 4));
+        load(core, data_address(core, index % 4, (index + 1) % 4));
+      end
+    end
+    wait_cycles(10);
+    after_edge(1'b0, 0.4);
+    pulse_fabric_reset(6, 0.5);
+    wait_idle();
+
+    short_fabric_resets();
     drain_and_check();
+  endtask
+
+  // Fabric resets of the minimum length, four edges of clk_fabric, placed at several phases of
+  // both clocks. Every packet, refill, line write and uncacheable store that the block took
+  // before the reset must act exactly once.
+  task automatic short_fabric_resets();
+    bit [31:0] first_line;
+    bit [31:0] miss_line;
+    bit [31:0] address;
+    longint accepted_before;
+    int port;
+    int core;
+    int written [PARTS];
+    bit issued;
+    bit core_aligned [6] = '{1'b0, 1'b0, 1'b0, 1'b0, 1'b1, 1'b1};
+    real fall_delay [6] = '{0.15, 0.45, 0.8, 1.1, 0.2, 0.65};
+    real rise_delay [6] = '{0.3, 0.9, 0.6, 0.2, 1.0, 0.45};
+
+    // two lock-enable packets still in the command path
+    send_packet(MSG_LOCK_ENABLE, '{32'h0000_00FF});
+    send_packet(MSG_LOCK_ENABLE, '{32'h0000_0000});
+    while (message_queue.size() > 0 || message_presenting) begin
+      @(posedge clk_fabric);
+    end
+    after_edge(1'b0, 0.3);
+    pulse_fabric_reset(4, 0.6);
+    wait_link_idle();
+    wait_cycles(100);
+    push(1, OP_LOCK, data_address(0, 1));
+    push(6, OP_LOCK, code_address(3, 0));
+    wait_idle();
+
+    // line writes answered well before the reset
+    for (core = 0; core < PARTS; core++) begin
+      store(core, store_address(core, 60, core), pattern(core, 60));
+    end
+    wait_idle();
+    for (core = 0; core < PARTS; core++) begin
+      wait_written(store_address(core, 60, core), 1000);
+    end
+    wait_cycles(40);
+    for (core = 0; core < PARTS; core++) begin
+      written[core] = writes_seen[line_key(store_address(core, 60, core))];
+    end
+    after_edge(1'b1, 0.7);
+    pulse_fabric_reset(4, 0.8);
+    wait_cycles(300);
+    for (core = 0; core < PARTS; core++) begin
+      load(core, store_address(core, 60, core));
+    end
+    wait_idle();
+    for (core = 0; core < PARTS; core++) begin
+      address = store_address(core, 60, core);
+      if (writes_seen[line_key(address)] != written[core]) begin
+        report_error($sformatf("line %h written %0d more times on AXI after the fabric reset at cycle %0d, though its one write was answered before it",
+                               address & ~32'h1F, writes_seen[line_key(address)] - written[core], reset_fall_cycle));
+      end
+    end
+
+    // a line write answered 0 to 3 edges before the reset, and a miss of the line behind it
+    for (int round = 0; round < 4; round++) begin
+      int waited;
+      core = round;
+      address = store_address(core, 64 + round, round % 4);
+      store(core, address, pattern(core, 64 + round));
+      waited = 0;
+      while (memory_read(address[31:3]) != pattern(core, 64 + round) && waited < 2000) begin
+        @(posedge clk_fabric);
+        waited++;
+      end
+      if (waited >= 2000) begin
+        report_error($sformatf("lone store to %h not written on AXI within 2000 fabric cycles", address));
+      end
+      repeat (round) @(posedge clk_fabric);
+      #(0.3);
+      load(core, address);
+      pulse_fabric_reset(4, 0.5);
+      wait_idle(PORTS'(1) << (2 * core + 1));
+    end
+
+    // a load miss in flight, about two cycles after it was taken
+    for (int round = 0; round < 6; round++) begin
+      core = (round + 2) % PARTS;
+      port = 2 * core + 1;
+      first_line = 32'h4000_4000 + 32'(round) * 32'h2000;
+      miss_line = first_line + 32'h800;
+      load(core, first_line);
+      wait_idle(PORTS'(1) << port);
+      accepted_before = accepted_count[port];
+      load(core, miss_line + 8);
+      while (accepted_count[port] == accepted_before) begin
+        @(negedge clk_core);
+      end
+      allow_line_read(miss_line);
+      wait_cycles(1);
+      after_edge(core_aligned[round], fall_delay[round]);
+      pulse_fabric_reset(4, rise_delay[round]);
+      wait_idle(PORTS'(1) << port);
+      load(core, miss_line);
+      load(core, miss_line + 24);
+      load(core, first_line + 8);
+      wait_idle(PORTS'(1) << port);
+    end
+
+    // uncacheable stores answered, then resets of the idle block, and a doorbell after
+    // line writes in each round
+    for (int round = 0; round < 4; round++) begin
+      for (core = 0; core < PARTS; core++) begin
+        for (int index = 0; index < 4; index++) begin
+          store(core, store_address(core, 40 + 4 * round + index, index), pattern(core, 40 + 4 * round + index));
+        end
+        store(core, device_address(core, 40 + round), pattern(core, 80 + round), 8'hFF);
+      end
+      wait_idle();
+      wait_uncached_written(1000, issued);
+      for (core = 0; core < PARTS && issued; core++) begin
+        wait_written(device_address(core, 40 + round), 500);
+      end
+      if (round < 3) begin
+        wait_cycles(50);
+        after_edge(round[0], fall_delay[round + 1]);
+        pulse_fabric_reset(4, rise_delay[round]);
+        wait_cycles(20);
+      end
+    end
+  endtask
+
+  // uncacheable stores taken since the last reset must all reach AXI
+  task automatic wait_uncached_written(int limit, output bit issued);
+    longint start;
+    bit waiting;
+    start = core_cycle;
+    issued = 1'b0;
+    forever begin
+      waiting = 1'b0;
+      foreach (expected_uncached[index]) begin
+        if (expected_uncached[index].write && !expected_uncached[index].stale) begin
+          waiting = 1'b1;
+        end
+      end
+      if (!waiting) begin
+        issued = 1'b1;
+        return;
+      end
+      if (core_cycle - start > limit) begin
+        foreach (expected_uncached[index]) begin
+          if (expected_uncached[index].write && !expected_uncached[index].stale) begin
+            report_error($sformatf("uncacheable store of core %0d to %h not issued on AXI %0d cycles after it was answered (last fabric reset at cycle %0d)",
+                                   expected_uncached[index].core, expected_uncached[index].addr, limit, reset_fall_cycle));
+            expected_uncached[index].stale = 1'b1;
+          end
+        end
+        return;
+      end
+      @(negedge clk_core);
+    end
   endtask
 
   task automatic test_bus_errors();
@@ -2022,6 +2471,7 @@ module l1c_tb;
     bit [31:0] none [$];
     longint response_cycle;
     longint window_start;
+    int reset_offsets [6] = '{0, 3, 8, 20, 40, 60};
     watchdog_cycles = 45000;
     start_up();
 
@@ -2132,7 +2582,87 @@ module l1c_tb;
     load(3, data_address(3, 1));
     send_clear_errors(8'h00);
     wait_idle();
+
+    // invalidates taken whole, then six-cycle fabric resets
+    for (int round = 0; round < 6; round++) begin
+      invalidate_across_reset(round % PARTS, reset_offsets[round], round);
+    end
     drain_and_check();
+  endtask
+
+  // The sweep is seen at the ports as both ports of the partition closed for at least 64
+  // cycles. It is done a few cycles before the ports open again, so msg_ready may rise up to
+  // 8 cycles before they do.
+  task automatic invalidate_across_reset(int part, int offset, int round);
+    bit [31:0] lines [4];
+    int reads_before [4];
+    int port;
+    bit watching;
+    longint taken;
+    longint sweep_end;
+    longint start;
+    port = 2 * part + 1;
+    for (int index = 0; index < 4; index++) begin
+      lines[index] = data_address(part, 200 + 4 * round + index);
+      load(part, lines[index] + 32'(index) * 8);
+    end
+    wait_idle(PORTS'(1) << port);
+
+    watching = 1'b1;
+    sweep_end = -1;
+    fork
+      begin
+        int closed;
+        closed = 0;
+        while (watching) begin
+          @(negedge clk_core);
+          if (req_ready[2*part] === 1'b0 && req_ready[port] === 1'b0) begin
+            closed++;
+          end else begin
+            if (closed >= 64) begin
+              sweep_end = core_cycle - 1;
+            end
+            closed = 0;
+          end
+        end
+      end
+    join_none
+
+    send_invalidate(8'(1) << port);
+    wait (invalidate_waiting);
+    taken = core_cycle;
+    repeat (offset) @(posedge clk_fabric);
+    #(0.4);
+    pulse_fabric_reset(6, 0.5);
+    start = core_cycle;
+    while (invalidate_waiting && core_cycle - start < 3000) begin
+      @(negedge clk_core);
+    end
+    if (invalidate_waiting) begin
+      report_error($sformatf("msg_ready still low 3000 cycles after the fabric reset that followed the invalidate of partition %0d by %0d fabric cycles", part, offset));
+      finish_run();
+    end
+    wait_cycles(300);
+    watching = 1'b0;
+
+    if (sweep_end < 0) begin
+      report_error($sformatf("partition %0d never swept for the invalidate taken at cycle %0d, with a fabric reset %0d fabric cycles later; msg_ready rose at cycle %0d",
+                             part, taken, offset, invalidate_done_cycle));
+    end else if (invalidate_done_cycle < sweep_end - 8) begin
+      report_error($sformatf("msg_ready rose at cycle %0d, before partition %0d's sweep ended at cycle %0d (invalidate taken at cycle %0d, fabric reset %0d fabric cycles later)",
+                             invalidate_done_cycle, part, sweep_end, taken, offset));
+    end
+    for (int index = 0; index < 4; index++) begin
+      reads_before[index] = reads_seen[line_key(lines[index])];
+      load(part, lines[index]);
+    end
+    wait_idle(PORTS'(1) << port);
+    for (int index = 0; index < 4; index++) begin
+      if (reads_seen[line_key(lines[index])] == reads_before[index]) begin
+        report_error($sformatf("line %h still hit in partition %0d's data cache after the invalidate taken at cycle %0d, with a fabric reset %0d fabric cycles later",
+                               lines[index], part, taken, offset));
+      end
+    end
   endtask
 
   // the March test wipes every macro, so a core reset and a fresh seed follow it
@@ -2309,6 +2839,16 @@ module l1c_tb;
     core_reset_edges = 0;
     fabric_reset_edges = 0;
     core_reset_on_fabric = 0;
+    core_release_edges = 0;
+    fabric_release_edges = 0;
+    core_reset_held = 0;
+    fabric_reset_held = 0;
+    core_window_seen = 1'b0;
+    fabric_window_seen = 1'b0;
+    core_window_failures = 0;
+    fabric_window_failures = 0;
+    reset_fall_cycle = 0;
+    err_reported = '0;
     timed_responses = 0;
     message_presenting = 1'b0;
     invalidate_waiting = 1'b0;
@@ -2330,6 +2870,7 @@ module l1c_tb;
     test_name = "random";
     void'($value$plusargs("test=%s", test_name));
     trace = $test$plusargs("trace");
+    void'($value$plusargs("error_limit=%d", error_limit));
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
