@@ -62,8 +62,8 @@ reason = "each reset pin is asynchronous and enters only two-stage reset synchro
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_command_fifo.read_gray", "u_command_fifo.write_gray", "u_read_request_fifo.read_gray", "u_read_request_fifo.write_gray", "u_read_response_fifo.read_gray", "u_read_response_fifo.write_gray", "u_write_request_fifo.read_gray", "u_write_request_fifo.write_gray", "u_write_response_fifo.read_gray", "u_write_response_fifo.write_gray", "u_key_renewal.boot_next[2]", "u_key_renewal.invalidate_done_toggle"]
-reason = "the crossing FIFOs' pointers are Gray-coded, and the boot step and invalidate-done toggle change once per event, each into a two-stage synchronizer of the other domain"
+from = ["u_command_fifo.read_gray", "u_command_fifo.write_gray", "u_read_request_fifo.read_gray", "u_read_request_fifo.write_gray", "u_read_response_fifo.read_gray", "u_read_response_fifo.write_gray", "u_write_request_fifo.read_gray", "u_write_request_fifo.write_gray", "u_write_response_fifo.read_gray", "u_write_response_fifo.write_gray", "u_key_renewal.boot_next[2]", "u_key_renewal.invalidate_done_toggle", "u_core_fifo_hold.reset_stage2", "u_fabric_fifo_hold.reset_stage2"]
+reason = "the crossing FIFOs' pointers are Gray-coded, the boot step and invalidate-done toggle change once per event, and each domain's FIFO hold is a level that changes once per reset, each into a two-stage synchronizer of the other domain"
 
 [[crossing]]
 scheme = "qualified"

@@ -108,6 +108,7 @@ module l1c_cache
   logic issue_permit;
   logic issue_permit_next;
   logic ready_next;
+  logic ready_q;
   logic replay_pending_next;
   logic [2:0] queue_count;
   logic [QUEUE_DEPTH-1:0] queue_store;
@@ -856,12 +857,15 @@ module l1c_cache
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       issue_permit <= 1'b0;
-      req_ready <= 1'b0;
+      ready_q <= 1'b0;
     end else begin
       issue_permit <= issue_permit_next;
-      req_ready <= ready_next;
+      ready_q <= ready_next;
     end
   end
+
+  // the synchronized reset closes the port in the cycle before it clears the pipeline
+  assign req_ready = ready_q & rst_n;
 
   // a miss waiting for store credits holds the other port, or a store stream could starve it
   assign link_wait = miss_state == MISS_WAIT;

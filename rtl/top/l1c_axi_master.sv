@@ -69,6 +69,7 @@ module l1c_axi_master
   logic [BEAT_BITS:0] ar_beats;
 
   logic r_valid_q;
+  logic response_ready;
   logic [2:0] r_id_q;
   logic [AXI_DATA_BITS-1:0] r_data_q;
   logic [1:0] r_resp_q;
@@ -126,15 +127,17 @@ module l1c_axi_master
     if (!rst_n) begin
       r_valid_q <= 1'b0;
       b_valid_q <= 1'b0;
-      axi_rready <= 1'b0;
-      axi_bready <= 1'b0;
+      response_ready <= 1'b0;
     end else begin
       r_valid_q <= axi_rvalid & axi_rready;
       b_valid_q <= axi_bvalid & axi_bready;
-      axi_rready <= 1'b1;
-      axi_bready <= 1'b1;
+      response_ready <= 1'b1;
     end
   end
+
+  // the synchronized reset closes both channels in the cycle before it clears the master
+  assign axi_rready = response_ready & rst_n;
+  assign axi_bready = response_ready & rst_n;
 
   always_ff @(posedge clk) begin
     r_id_q <= axi_rid[2:0];

@@ -44,6 +44,7 @@ module l1c_msg_rx
   logic seed_wait_synced;
 
   logic command_space;
+  logic ready_q;
 
   assign accept = msg_valid & msg_ready;
 
@@ -152,11 +153,9 @@ module l1c_msg_rx
     .sync_out(invalidate_toggle_synced)
   );
 
+  // kept through a fabric reset, because the sweep of an invalidate taken before it still runs
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      invalidate_wait <= 1'b0;
-      invalidate_toggle_seen <= 1'b0;
-    end else if (!core_running) begin
+    if (!core_running) begin
       invalidate_wait <= 1'b0;
       invalidate_toggle_seen <= invalidate_toggle_synced;
     end else if (invalidate_ending) begin
@@ -173,11 +172,14 @@ module l1c_msg_rx
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      msg_ready <= 1'b0;
+      ready_q <= 1'b0;
     end else begin
-      msg_ready <= core_running & core_running_q & ~resend_busy & ~invalidate_wait & ~invalidate_ending & command_space;
+      ready_q <= core_running & core_running_q & ~resend_busy & ~invalidate_wait & ~invalidate_ending & command_space;
     end
   end
+
+  // the synchronized reset closes the port in the cycle before it clears the parser
+  assign msg_ready = ready_q & rst_n;
 
   l1c_sync u_seed_sync (
     .clk(clk),

@@ -70,7 +70,7 @@ module l1c_store_intake
   logic [LINE_BITS-1:0] line_address [2];
   logic [31:0] line_mask [2];
   logic [255:0] line_data [2];
-  logic [7:0] line_idle [2];
+  logic [7:0] line_age [2];
   logic [1:0] line_full;
   logic [1:0] line_expired;
   logic [1:0] line_forced;
@@ -250,7 +250,7 @@ module l1c_store_intake
       if (!reset_n) begin
         line_valid[i] <= 1'b0;
         line_mask[i] <= '0;
-        line_idle[i] <= '0;
+        line_age[i] <= '0;
         line_full[i] <= 1'b0;
         line_expired[i] <= 1'b0;
         line_forced[i] <= 1'b0;
@@ -258,17 +258,22 @@ module l1c_store_intake
         if (write_line[i]) begin
           line_valid[i] <= 1'b1;
           line_mask[i] <= (allocate ? 32'd0 : line_mask[i]) | head_mask;
-          line_idle[i] <= '0;
           line_full[i] <= fills[i];
-          line_expired[i] <= 1'b0;
         end else if (flushed[i]) begin
           line_valid[i] <= 1'b0;
-          line_idle[i] <= '0;
           line_full[i] <= 1'b0;
+        end
+
+        // the age runs from the store that opened the register, so later stores to its line never delay its write
+        if (write_line[i] && allocate) begin
+          line_age[i] <= '0;
+          line_expired[i] <= 1'b0;
+        end else if (flushed[i]) begin
+          line_age[i] <= '0;
           line_expired[i] <= 1'b0;
         end else if (line_valid[i] && !line_expired[i]) begin
-          line_idle[i] <= line_idle[i] + 8'd1;
-          line_expired[i] <= (line_idle[i] == 8'hfe);
+          line_age[i] <= line_age[i] + 8'd1;
+          line_expired[i] <= (line_age[i] == 8'hfe);
         end
         if (flushed[i] || !line_valid[i]) begin
           line_forced[i] <= 1'b0;

@@ -132,11 +132,15 @@ module l1c_top
   // each reset pin is also synchronized into the other domain, where it clears that half of every crossing FIFO
   logic core_rst_n;
   logic core_fifo_hold_n;
-  logic fabric_up_in_core;
+  logic core_pin_in_fabric;
+  logic core_hold_in_fabric;
+  logic core_up_in_fabric;
   logic core_fifo_rst_n;
   logic fabric_rst_n;
   logic fabric_fifo_hold_n;
-  logic core_up_in_fabric;
+  logic fabric_pin_in_core;
+  logic fabric_hold_in_core;
+  logic fabric_up_in_core;
   logic fabric_fifo_rst_n;
 
   l1c_reset_sync u_core_reset (
@@ -154,13 +158,13 @@ module l1c_top
   l1c_reset_sync u_fabric_reset_in_core (
     .clk(clk_core),
     .rst_async_n(rst_fabric_n),
-    .rst_sync_n(fabric_up_in_core)
+    .rst_sync_n(fabric_pin_in_core)
   );
 
   l1c_reset_sync u_core_reset_in_fabric (
     .clk(clk_fabric),
     .rst_async_n(rst_core_n),
-    .rst_sync_n(core_up_in_fabric)
+    .rst_sync_n(core_pin_in_fabric)
   );
 
   // the local FIFO half enters reset two cycles after the local logic, so the other domain always sees the reset before the pointers move
@@ -176,6 +180,22 @@ module l1c_top
     .rst_sync_n(fabric_fifo_hold_n)
   );
 
+  // A FIFO half leaves a reset of the other domain only once that domain's own half has been released, and that release
+  // has crossed. The other half's cleared pointers then have crossed too, so no stale word is read after a short reset.
+  l1c_sync u_fabric_hold_in_core (
+    .clk(clk_core),
+    .async_in(fabric_fifo_hold_n),
+    .sync_out(fabric_hold_in_core)
+  );
+
+  l1c_sync u_core_hold_in_fabric (
+    .clk(clk_fabric),
+    .async_in(core_fifo_hold_n),
+    .sync_out(core_hold_in_fabric)
+  );
+
+  assign fabric_up_in_core = fabric_pin_in_core & fabric_hold_in_core;
+  assign core_up_in_fabric = core_pin_in_fabric & core_hold_in_fabric;
   assign core_fifo_rst_n = core_fifo_hold_n & fabric_up_in_core;
   assign fabric_fifo_rst_n = fabric_fifo_hold_n & core_up_in_fabric;
 
@@ -406,18 +426,19 @@ module l1c_top
     .seed_wait(seed_wait)
   );
 
+  // a core reset alone clears the command FIFO, so a packet taken whole before a fabric reset still takes effect
   l1c_async_fifo #(
     .WIDTH(131),
     .ADDR_BITS(2)
   ) u_command_fifo (
     .wr_clk(clk_fabric),
-    .wr_rst_n(fabric_fifo_rst_n),
+    .wr_rst_n(core_up_in_fabric),
     .wr_valid(command_push),
     .wr_ready(),
     .wr_data({command_push_kind, command_push_payload}),
     .wr_level(command_level),
     .rd_clk(clk_core),
-    .rd_rst_n(core_fifo_rst_n),
+    .rd_rst_n(core_fifo_hold_n),
     .rd_valid(command_valid),
     .rd_ready(command_ready),
     .rd_data(command)
