@@ -45,7 +45,7 @@ Findings R1 to R14 come from the design review of the first architecture, which 
    * - R7
      - serious
      - A core reset alone during a refill leaves the two halves of the response FIFO out of step. Stale words are read as new, the second beat of an old burst is taken for a new miss, and a write burst cut between its beats hangs the AXI write channel.
-     - Each reset is synchronized into the other domain and clears both halves of every crossing FIFO. A burst starts only with both beats in the fabric FIFO. Responses to transactions from before a core reset are dropped.
+     - Each reset is synchronized into the other domain and clears both halves of every crossing FIFO but the command FIFO, which only a core reset clears. A half held by the other domain's reset is released only after that domain's own half. A burst starts only with both beats in the fabric FIFO. Responses to transactions from before a core reset are dropped.
      - ``core_reset``
    * - R8
      - serious
@@ -115,7 +115,7 @@ Findings R1 to R14 come from the design review of the first architecture, which 
    * - S7
      - serious
      - A core stores to a line and then stores nowhere else for a long time. Nothing closes its line register, so the store never reaches memory, and another core, or a device reading memory, never sees it.
-     - A line register that takes no store for 256 cycles closes into an entry.
+     - A line register closes into an entry 256 cycles after the store that opened it, whatever later stores to its line.
      - ``memory_order`` (a lone store in each line register of every partition must be in memory within 600 cycles)
    * - V1
      - serious

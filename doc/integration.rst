@@ -161,7 +161,7 @@ Sweeps clear valid and lock in every slot of the caches they select. A rekey swe
 
 An invalidate packet sweeps the caches whose bits are set. ``msg_ready`` stays low after the packet until every sweep it asked for is done, so the next packet that the security manager gets accepted marks the completion. The sweep waits for the miss in flight, so no line fetched before the invalidate is left in the cache.
 
-The caches are not coherent. The instruction cache does not see stores, and a data cache does not see the stores of other cores. Code written at run time, and data used by several cores, must be reached through uncacheable addresses or be invalidated by a message-link packet. A cacheable store leaves its line register at the latest 256 cycles after the last store to its line and is then written on AXI in turn. An uncacheable load or store of a core leaves only after every earlier store of that core has been acknowledged on AXI, so an uncacheable store after a buffer of cacheable stores (a DMA doorbell) is safe. An uncacheable load reads exactly the bytes its strobes select when they form a naturally aligned 1, 2, 4 or 8 bytes, and otherwise the whole 8-byte word.
+The caches are not coherent. The instruction cache does not see stores, and a data cache does not see the stores of other cores. Code written at run time, and data used by several cores, must be reached through uncacheable addresses or be invalidated by a message-link packet. A cacheable store leaves its line register at the latest 256 cycles after the store that opened the register, however often the line is written after it, and is then written on AXI in turn. An uncacheable load or store of a core leaves only after every earlier store of that core has been acknowledged on AXI, so an uncacheable store after a buffer of cacheable stores (a DMA doorbell) is safe. An uncacheable load reads exactly the bytes its strobes select when they form a naturally aligned 1, 2, 4 or 8 bytes, and otherwise the whole 8-byte word.
 
 A write error cannot be reported to the store, which was answered long before. It sets the core's bit of ``err_flags``, and a clear-errors packet resets it.
 

@@ -201,7 +201,7 @@ Memory-side ordering
    * - load after a store of another core to the same line
      - returns the stored bytes only once that store has been acknowledged on AXI and the line is not held in the loading cache, because the caches are not coherent
    * - store left in an open line register
-     - every open line register is written to an entry after 256 cycles without a new store to it, so each store reaches AXI in bounded time
+     - every line register is written to an entry at most 256 cycles after the store that opened it, whatever later stores to its line, so each store reaches AXI in bounded time
    * - uncacheable load or store after cacheable stores of the same core
      - issued on AXI only after all those stores have been acknowledged
    * - two stores of different cores to the same bytes

@@ -124,7 +124,7 @@ Each partition has two open line registers (256 data bits, a 32-bit byte mask an
      - line registers closed into entries
    * - store to a line that neither register holds, both open
      - the partition's older register
-   * - 256 cycles without a store to a register
+   * - 256 cycles after the store that opened a register, whatever later stores to its line
      - that register
    * - miss of the partition
      - both of the partition's registers, and every other partition's register that holds the miss's line
@@ -183,7 +183,7 @@ Clocks and resets
      - 10 ns
      - AXI protocol engine, message link receiver, fabric halves of the crossing FIFOs
 
-The clocks are asynchronous. Crossing paths are bounded by a maximum delay of 0.952 ns. Each domain has its own reset port and a two-stage reset synchronizer behind a wrapper, and all logic behind it uses the synchronous reset, because ASAP7's scan flops have no asynchronous reset. Each reset is also synchronized into the other domain, and either reset clears both halves of every crossing FIFO together.
+The clocks are asynchronous. Crossing paths are bounded by a maximum delay of 0.952 ns. Each domain has its own reset port and a two-stage reset synchronizer behind a wrapper, and all logic behind it uses the synchronous reset, because ASAP7's scan flops have no asynchronous reset. Each reset is also synchronized into the other domain, and either reset clears both halves of every crossing FIFO, except the command FIFO, which only a core reset clears. Each domain's FIFO halves enter reset two cycles after its own logic, and a half held by the other domain's reset is released only once that domain's own half has been released and the release has been synchronized, so the other half's cleared pointers have crossed first.
 
 .. list-table::
    :header-rows: 1
