@@ -87,13 +87,13 @@ Inside the top, ``clk_core`` drives two trees from its pin. A balanced spine of 
 Resets and start-up
 -------------------
 
-``rst_core_n`` and ``rst_fabric_n`` are active low and may be asserted at any time. Each must be held low for at least four cycles of its own clock with that clock running, and each may be applied alone. While a domain is in reset, none of its ports accepts a transfer. A core reset loses every store that has not yet been written on AXI, and a fabric reset alone loses no cacheable store but may set bits 4 to 7 of ``err_flags`` (an uncacheable store of that core was cut off and may or may not have reached its device). "Design specification", section Clocks and resets, gives the full effect of each reset.
+``rst_core_n`` and ``rst_fabric_n`` are active low and may be asserted at any time. A reset must be held low for at least four cycles of each clock, with both clocks running, and each reset may be applied alone. While a domain is in reset, none of its ports accepts a transfer. A core reset loses every store that has not yet been written on AXI, and a fabric reset alone loses no cacheable store but may set bits 4 to 7 of ``err_flags`` (an uncacheable store of that core was cut off and may or may not have reached its device). "Design specification", section Clocks and resets, gives the full effect of each reset.
 
 After a core reset the caches stay closed (``req_ready`` low on every core port) until they have keys from a fresh seed. The start-up is:
 
 #. Run both clocks and release both resets.
 #. ``msg_seed_req`` is high. The security manager sends a seed packet, and the rekey interval and lock enables where they differ from the kept values. After the first reset of both domains the interval is 0 and every lock enable is clear. A fabric reset alone leaves the values in use, but clears the copies that the link sends again after a core reset, so the interval and lock enables must be sent again after every fabric reset.
-#. The seed starts a rekey of partitions 0 to 3 in order. Each takes about 90 core cycles (the 64-cycle tag sweep, 16 key writes and the handshake), and each core's ports open when its own partition is done.
+#. The seed starts a rekey of partitions 0 to 3 in order. A rekey closes an idle partition's ports for 87 core cycles (the 64-cycle tag sweep, 16 key writes and the handshake), and each core's ports open when its own partition is done.
 #. ``msg_seed_req`` falls when all four partitions have keys.
 
 The interval and lock enables survive a core reset, so after one only the seed has to be sent again.
@@ -157,7 +157,7 @@ The static drop limit is 1.9% at the top and 0.5% in a partition at the workload
 What software sees
 ------------------
 
-Sweeps clear valid and lock in every slot of the caches they select. A rekey sweeps both caches of one partition and loads new keys. It holds that core's ports for about 90 cycles, and afterwards every line of the core misses and every lock is gone. Software that needs constant-time access to locked lines must therefore lock them again after each rekey. A lock of a line that is already locked costs one hit and changes nothing, so periodic locking is cheap. The rekey interval is set in core cycles over the message link, and 0 stops periodic rekeys.
+Sweeps clear valid and lock in every slot of the caches they select. A rekey sweeps both caches of one partition and loads new keys. It closes an idle partition's ports for 87 core cycles, and afterwards every line of the core misses and every lock is gone. Software that needs constant-time access to locked lines must therefore lock them again after each rekey. A lock of a line that is already locked costs one hit and changes nothing, so periodic locking is cheap. The rekey interval is set in core cycles over the message link, and 0 stops periodic rekeys.
 
 An invalidate packet sweeps the caches whose bits are set. ``msg_ready`` stays low after the packet until every sweep it asked for is done, so the next packet that the security manager gets accepted marks the completion. The sweep waits for the miss in flight, so no line fetched before the invalidate is left in the cache.
 
@@ -171,7 +171,7 @@ BIST
 A March C- test covers every macro of both levels at functional speed.
 
 #. Put the block in ``func`` with both clocks at speed and ``scan_en`` and ``test_mode`` low.
-#. Raise ``bist_run`` and hold it high. The test takes about 2,600 core cycles.
+#. Raise ``bist_run`` only while no request is presented or outstanding on any core port, and hold it high. The ports close within 5 core cycles of its rising edge. The test takes 2,568 core cycles from the rising edge of ``bist_run`` to ``bist_done``.
 #. ``bist_done`` rises at the end. ``bist_fail`` is then high if any macro failed. Both stay until the next rising edge of ``bist_run`` or a core reset.
 #. Lower ``bist_run`` and apply a core reset before any request, because the test destroys the macros' contents. The core ports stay closed while the test runs.
 
@@ -277,5 +277,6 @@ Known departures
 - The memories have a typical Liberty view only, which serves every corner, so every timing figure that depends on them is an estimate. They have no layout in the PDK and stay as their abstracts in the GDS.
 - The sign-off power and drop checks count the memories at their Liberty power, about twice the specification's figures, so the power and drop figures of both levels are overstated. The command adds ``power.macro_mw`` to Liberty's figure and cannot replace it.
 - A stream of partial store hits to different words runs at one every two cycles, because the data macros have one port and no byte mask. The specification states this rate, and it stays listed against the requirement of one load or store per cycle.
+- Every store, hit or miss, goes to the write-combining buffer, whose lines leave through the AXI port at most 16 bytes a fabric cycle (12.8 GB/s). One core's whole-word stores to successive words at one a cycle are 8.4 GB/s, and four cores' 33.6 GB/s. Such a stream therefore runs at one a cycle for one core at a time, and streams from several cores at once are held back (``req_ready`` low) once the write-combining buffer is full. This stays listed against the requirement of one load or store per cycle on hits.
 - The block is not signed off. The partition's sign-off run ends in SIGNOFF PASS, and the top's in SIGNOFF OPEN with its slack check alone open: setup at SS on the core ports, partition 0's store link and a few band paths, and hold at FF on two core inputs. The flat timing of both levels misses setup on the core inputs into the partitions and on the reset. Each stands in ``signoff/pending`` with its figure and cause, and the README gives the status of each target.
 - Each partition view carries a setup check from ``clk_core`` on ``rst_core_n`` that subtracts the partition's own clock latency, about 340 ps at SS, while the partition bounds its reset by one core period without clock latency. A top timed with the view therefore reads about 250 ps more slack on the reset than the design has. The partition's own share is 91 ps at SS (its input buffer and the first synchronizer stage's setup), so the reset must reach each partition pin within the period less about 120 ps, or be timed flat. The top's constraints do not yet bound it there, and flat timing reads the reset into partitions 0 and 3 26.4 ps short at SS (run R4S).

@@ -25,7 +25,7 @@ Clocks and resets
      - top
      - fabric-domain reset, active low, asynchronous at the pin and synchronized inside in two stages
 
-A reset must be held low for at least four cycles of its own clock, with that clock running. Each reset pin is synchronized in two stages, and all logic behind the synchronizer resets synchronously. The synchronized reset is asserted at the second rising edge after the pin falls, so registers are cleared at the third, and it is released at the second rising edge after the pin rises, so the third edge is the first with the logic running. From then until the reset ends, none of the domain's ports accepts a transfer (every ``ready`` output of that domain is low, and ``msg_ready`` is low while either domain is in reset).
+A reset must be held low for at least four cycles of each clock, with both clocks running. Each reset pin is synchronized in two stages, and all logic behind the synchronizer resets synchronously. The synchronized reset is asserted at the second rising edge after the pin falls, so registers are cleared at the third, and it is released at the second rising edge after the pin rises, so the third edge is the first with the logic running. No port of the domain takes a transfer at any rising edge from the third after the pin falls to the second after it rises (every ``ready`` output of that domain is low, and ``msg_ready`` is low while either domain is in reset and falls by the fourth rising edge of ``clk_fabric`` after ``rst_core_n`` falls).
 
 Either reset may be applied alone, at any time. The partition has the core reset only.
 
@@ -129,12 +129,14 @@ Bit 31 clear is cacheable. Bit 31 set is uncacheable: the access goes to the AXI
 Hit latency
 ~~~~~~~~~~~
 
-A request accepted at the rising edge that ends cycle 0 is answered with ``rsp_valid`` high in cycle 4 (the response register is loaded at the edge that ends cycle 3), when it hits and no older request of the same port is still being served. Lock and unlock that hit take the same four cycles whether the line is locked or not, unless they change a lock bit (see below). Every response leaves its port in request order.
+A request accepted at the rising edge that ends cycle 0 is answered with ``rsp_valid`` high in cycle 4 (the response register is loaded at the edge that ends cycle 3), when it hits and every older request of the same port is answered by cycle 3 without squashing it (a miss, an uncacheable access or a lock change squashes the younger requests and replays them). Lock and unlock that hit take the same four cycles whether the line is locked or not, unless they change a lock bit (see below). Every response leaves its port in request order.
 
 Throughput
 ~~~~~~~~~~
 
-On hits each port accepts one request a cycle. Loads, fetches, locks and unlocks that do not change a lock bit, and stores that miss, run at one a cycle with ``req_ready`` held high. Store hits run at one a cycle when they write all eight bytes of a word or merge into a word already in the store buffer; a stream of partial store hits to different words runs at one every two cycles, because the data macro has no byte mask and one port.
+On hits each port accepts one request a cycle. Loads, fetches, and locks and unlocks that do not change a lock bit run at one a cycle with ``req_ready`` held high. Store hits run at one a cycle when they write all eight bytes of a word or merge into a word already in the store buffer. A stream of partial store hits to different words runs at one every two cycles, because the data macro has no byte mask and one port.
+
+Store misses run at one a cycle too. Every store, hit or miss, goes to the write-combining buffer, whose lines leave through the AXI port at most 16 bytes a fabric cycle (12.8 GB/s). One core's whole-word stores to successive words at one a cycle are 8.4 GB/s, and four cores' 33.6 GB/s. Such a stream, hit or miss, therefore runs at one a cycle for one core at a time. Streams from several cores at once are held back (``req_ready`` low) once the write-combining buffer is full.
 
 Operations
 ~~~~~~~~~~
@@ -149,7 +151,7 @@ Operations
    * - fetch or load, cacheable miss
      - the port stalls (``req_ready`` low), the line is read over AXI and written into the victim way, and the request is answered; a bus error answers with status 1 and writes nothing
    * - fetch or load, uncacheable
-     - the port stalls until every earlier store of this core has been acknowledged on AXI, then one AXI read of the bytes that ``ls_req_wstrb`` selects (a fetch reads all eight); no allocation
+     - the port stalls until every earlier store of this core has been acknowledged on AXI, then one AXI read of the bytes that ``ls_req_wstrb`` selects (a fetch reads all eight); no allocation; response bytes outside the strobes are undefined
    * - store, cacheable hit
      - the word is merged into the cache, and the store is sent to the write-combining buffer; answered at hit latency
    * - store, cacheable miss
@@ -159,7 +161,7 @@ Operations
    * - lock, lock enable set, cacheable
      - loads the line like a load if it misses and sets its lock bit; a line in way 7 is moved into ways 0 to 6; status 2 when every candidate slot in ways 0 to 6 holds another locked line
    * - unlock, lock enable set, cacheable
-     - clears the line's lock bit if it is present; a miss is not filled and is answered OK
+     - clears the line's lock bit if it is present; a miss is not filled and is answered OK at hit latency
    * - lock or unlock, lock enable clear or uncacheable address
      - no effect, status 3, at hit latency
 
@@ -181,7 +183,7 @@ Replacement age is two bits for each slot. A hit sets the age of its slot to 0. 
 Locks
 ~~~~~
 
-A lock that hits in ways 0 to 6 sets the lock bit. A lock that hits in way 7 moves the line into the victim of ways 0 to 6 (chosen as for a miss, over those seven candidates) and invalidates it in way 7; a lock that misses fills the line into ways 0 to 6 in the same way. When all seven candidates are valid and locked, the lock is refused with status 2 and the cache is unchanged. A lock or unlock that changes a lock bit, or moves a line out of way 7, is answered at hit latency and then stalls its port for at least one cycle, and every younger request of the port is replayed after it. A lock that misses is answered after its refill, like a load miss.
+A lock that hits in ways 0 to 6 sets the lock bit. A lock that hits in way 7 moves the line into the victim of ways 0 to 6 (chosen as for a miss, over those seven candidates) and invalidates it in way 7; a lock that misses fills the line into ways 0 to 6 in the same way. When all seven candidates are valid and locked, the lock is refused with status 2 and the cache is unchanged. A refused lock reads nothing and changes no age, even when it hits in way 7, and is answered at hit latency. A lock or unlock that changes a lock bit, or moves a line out of way 7, is answered at hit latency and then stalls its port for at least one cycle, and every younger request of the port is replayed after it. A lock that misses is answered after its refill, like a load miss.
 
 Order and hazards
 ~~~~~~~~~~~~~~~~~
@@ -392,9 +394,9 @@ The AXI port is in the fabric domain and carries 128-bit data. It has only the A
    * - uncacheable read
      - ``arlen`` 0; for strobes that cover a naturally aligned 1, 2, 4 or 8 bytes, ``araddr`` and ``arsize`` give exactly those bytes, else the 8-byte word is read
    * - uncacheable write
-     - ``awlen`` 0, ``awsize`` 3, the 8-byte aligned address, ``wstrb`` from the store's strobes in the addressed half of the bus
+     - ``awlen`` 0, ``awsize`` 3, the 8-byte aligned address, ``wstrb`` from the store's strobes in the addressed half of the bus; a store with no strobe set is not written
 
-A write burst starts only when both of its beats are ready in the fabric domain, so ``wvalid`` stays high from the first beat to the last. Read data is taken with ``rready`` high at all times; write responses with ``bready`` high at all times. Read and write responses may come in any order; the ID tells them apart. No two transactions in flight share an ID, and two writes in flight never touch the same line, so their order in memory never depends on the fabric. Any response other than OKAY is an error.
+A write burst starts only when both of its beats are ready in the fabric domain, so ``wvalid`` stays high from the first beat to the last. Read data is taken with ``rready`` high at all times; write responses with ``bready`` high at all times. Read and write responses may come in any order; the ID tells them apart. No two transactions in flight share an ID. Two line writes in flight never touch the same line, and each core has at most one uncacheable write in flight, so the order of one core's stores in memory never depends on the fabric. Uncacheable writes of different cores may be in flight together. Any response other than OKAY is an error.
 
 After a core reset, the fabric side starts no new transaction until every transaction issued before that reset has had its response, and drops those responses.
 
@@ -449,9 +451,9 @@ A packet is a header word and ``header[7:0]`` payload words. ``header[31:24]`` i
      - 1 word
      - clears the bits of ``err_flags`` that are set in the payload
 
-A packet of another type, or of a known type with another length, is taken in whole and has no effect, so the link never stalls on it. The link keeps the last interval and lock enables, and applies them again after a core reset. A fabric reset sets them to their reset values: interval 0 and every lock enable clear.
+Bits 31:8 of the lock-enable, invalidate and clear-errors payloads are ignored. A packet of another type, or of a known type with another length, is taken in whole and has no effect, so the link never stalls on it. The link keeps the last interval and lock enables, and applies them again after a core reset. A fabric reset sets them to their reset values: interval 0 and every lock enable clear.
 
-``msg_ready`` can also be low for a few fabric cycles while earlier commands wait to cross into the core domain. Commands take effect in the order of their packets.
+``msg_ready`` can also be low for up to 40 fabric cycles while earlier commands wait to cross into the core domain. Commands take effect in the order of their packets.
 
 .. list-table::
    :header-rows: 1
@@ -507,7 +509,7 @@ Where commands and sweeps meet, the outcome is as follows.
    * - clear-errors packet in the cycle in which the same flag is set
      - the flag stays set
    * - lock enable changed while locks or unlocks are in flight
-     - each lock or unlock uses the enable that the partition holds when the request reaches the select stage
+     - each lock or unlock uses the enable that the partition holds when the request reaches the select stage; a lock-enable packet is in force in the partitions at most 40 core cycles after its last word is taken
    * - lock enable cleared with lines locked
      - the lines stay locked, an unlock is ignored with status 3, and only a sweep or a new enable lets them go
 
@@ -528,7 +530,7 @@ Test ports
    * - ``test_mode``
      - in
      - 1
-     - opens every clock gate
+     - opens every clock gate; must be low in ``func``
    * - ``scan_in``, ``scan_out``
      - in, out
      - 8 in a partition, 36 at the top
@@ -536,7 +538,7 @@ Test ports
    * - ``bist_run``
      - in
      - 1
-     - a rising edge starts the March C- test of every macro; hold it high until ``bist_done``
+     - a rising edge starts the March C- test of every macro; hold it high until ``bist_done``; raise it only while no request is presented or outstanding on any core port, and the ports close within 5 core cycles of its rising edge
    * - ``bist_done``, ``bist_fail``
      - out
      - 1, 1

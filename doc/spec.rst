@@ -97,7 +97,7 @@ A store is looked up like a load, which also reads the old word for the byte mer
 
 The buffer writes its oldest entry into the data macro in a cycle whose access stage reads no data, which is a cycle with an empty access stage, a store with all eight strobes set, or a store to a word that is buffered at the start of the cycle. The oldest entry is not written while a store to the same word is in the index, access or select stage, because that store merges into the entry and its merge would be lost. The buffer is drained completely before a refill or a move writes a data macro.
 
-``ls_req_ready`` comes from a register. It is set for the next cycle only when the buffer and the store credits have room for every store already in the pipeline and for the request entering it, counting the entry that a whole-word store frees by its own drain. No store that reaches the select stage therefore finds the buffer full or the store link without a credit. Whole-word stores and stores to buffered words run at one a cycle while at most two words are buffered. With three words buffered, ready falls for a store to a buffered word too, because ready is set before the request is seen and so cannot count on a merge. A stream of partial stores to different words runs at one every two cycles, because each needs a read and a write of one single-port macro. That rate stays listed against the requirement of one load or store per cycle.
+``ls_req_ready`` comes from a register. It is set for the next cycle only when the buffer and the store credits have room for every store already in the pipeline and for the request entering it, counting the entry that a whole-word store frees by its own drain. No store that reaches the select stage therefore finds the buffer full or the store link without a credit. Whole-word stores and stores to buffered words run at one a cycle while at most two words are buffered and the write-combining buffer has room ("Interface and behaviour", section Throughput). With three words buffered, ready falls for a store to a buffered word too, because ready is set before the request is seen and so cannot count on a merge. A stream of partial stores to different words runs at one every two cycles, because each needs a read and a write of one single-port macro. That rate stays listed against the requirement of one load or store per cycle.
 
 Store link and miss requests
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -124,18 +124,20 @@ Each partition has two open line registers (256 data bits, a 32-bit byte mask an
      - line registers closed into entries
    * - store to a line that neither register holds, both open
      - the partition's older register
+   * - store that completes every byte of the register's line
+     - that register
    * - 256 cycles after the store that opened a register, whatever later stores to its line
      - that register
-   * - miss of the partition
-     - both of the partition's registers, and every other partition's register that holds the miss's line
+   * - miss
+     - every partition's register that holds the miss's line
    * - uncacheable load or store of the partition
      - both of the partition's registers
-   * - sweep request to the partition
+   * - rekey of the partition
      - both of the partition's registers
 
 Entries are written on AXI as line writes, oldest first, except that an entry whose line already has a write in flight waits and lets younger entries of other lines pass. Entries of one line are thus written in the order they were made, one at a time, because two writes with different IDs may complete in either order. An entry leaves the buffer when its write response has returned.
 
-A miss is sent by the partition only after every earlier store of its load/store port has left on the store link and every credit is home, so every earlier store of that core is in a line register or an entry when the top takes the miss. The miss closes registers as listed above and then waits until every entry of its line that exists at that moment, and any write of its line already on AXI, has been written and acknowledged. Entries of its line made later do not hold it, so a stream of stores from another core cannot starve it. From the miss's first check until its read data has returned, those later entries are held back from AXI, so no write of the line can slip between the check and the read. The refill then holds every earlier store of the requesting core, and every store of another core that was in a line register or entry when the miss was accepted. A store still on another core's store link is not ordered with the miss.
+A miss is sent by the partition only after every earlier store of its load/store port has left on the store link and every credit is home, so every earlier store of that core is in a line register or an entry when the top takes the miss. The miss closes registers as listed above and then waits until every entry of its line that exists at that moment, and any write of its line already on AXI, has been written and acknowledged. Entries of its line made later do not hold it, so a stream of stores from another core cannot starve it. From the miss's first check until its read data has returned, those later entries are held back from AXI, so no write of the line can slip between the check and the read. The refill then holds every earlier store of the requesting core, and every store of another core that was in a line register or entry when the miss was accepted. A store still on another core's store link is not ordered with the miss. A store is in its line register 10 cycles after it is accepted when its partition's intake holds no other store.
 
 An uncacheable store waits in a holding register of its partition, one per partition, and an uncacheable load waits at the top, until no line register or entry holds a store of that partition. The uncacheable load also waits for the partition's uncacheable store. A second uncacheable store waits on the store link, without its credit, until the first has been acknowledged. An uncacheable store waits at the head of its partition's intake, so later stores of that core stay behind it until it has been acknowledged.
 
@@ -202,7 +204,7 @@ Test is full scan with clock gating. Every flop is swapped for its scan twin of 
 
 Mode ``shift`` holds ``scan_en`` and ``test_mode`` at 1 and runs both clocks at 100 MHz. The clock gates are ASAP7 ICG cells behind a wrapper, with ``test_mode`` on their test enable. Both test controls are constant in each mode, so the placer's repair leaves their nets alone. The stitch therefore builds their trees itself, with at most 12 loads on each buffer, and gives each partition pin of these trees a buffer of its own at the pin. Case analysis is lifted during the electrical repairs, so that the trees meet the slew limit.
 
-A March C- engine in each partition tests its 32 macros in parallel, and one at the top tests the two buffer macros. BIST runs at functional speed in ``func``. The longest test is that of the 256-word data macros, 10 x 256 = 2,560 accesses, so BIST takes about 2,600 core cycles. At the top, each buffer macro takes the engine's active flag through a register of its own beside the macro (``bist_select_wcb``, ``bist_select_refill``), which switches the macro's input multiplexers and holds off the macro's own users. The copy rises one cycle after the flag, together with the engine's first macro enable, which is also registered, and falls one cycle after the engine's flush. Taken straight from the engine's state decode, the flag had set the top's worst path, across the band to the east macro (run T14).
+A March C- engine in each partition tests its 32 macros in parallel, and one at the top tests the two buffer macros. BIST runs at functional speed in ``func``. The longest test is that of the 256-word data macros, 10 x 256 = 2,560 accesses, and the test takes 2,568 core cycles from the rising edge of ``bist_run`` to ``bist_done``. At the top, each buffer macro takes the engine's active flag through a register of its own beside the macro (``bist_select_wcb``, ``bist_select_refill``), which switches the macro's input multiplexers and holds off the macro's own users. The copy rises one cycle after the flag, together with the engine's first macro enable, which is also registered, and falls one cycle after the engine's flush. Taken straight from the engine's state decode, the flag had set the top's worst path, across the band to the east macro (run T14).
 
 Floorplan
 ---------
