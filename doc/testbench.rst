@@ -104,6 +104,8 @@ A four-cycle reset holds its pin low over exactly four rising edges of its own c
 
 A line write answered just before a fabric reset may be written again, because its response can be lost with the reset, so only writes answered at least 40 cycles before it are counted.
 
+These phases have known gaps. The four-cycle core resets of ``core_reset`` also pass on RTL whose crossing FIFOs release out of order, because the AXI master's issue gate hides a stale word in that direction. The check that no answered line write is issued again, and the check that no line is read while a write of it is in flight, did not fire on such RTL either, which failed these phases through stale read data instead. ``msg_ready`` is required low during a core reset only from the sixth ``clk_fabric`` edge after the fall, not from the fourth that "Interface and behaviour" gives. At a fabric reset the model sets its lock enable and rekey interval to 0, where the values in force are kept, so a phase that took locks after a fabric reset under a nonzero enable would expect the wrong status. No phase does so today.
+
 Figures
 -------
 
