@@ -43,7 +43,7 @@ Either reset may be applied alone, at any time. The partition has the core reset
      - As above in every partition. Line registers, entries, the key generator, the rekey schedule, the lock enables in force and ``err_flags`` are cleared, and stores not yet written on AXI are lost. ``msg_seed_req`` rises and stays high until all four partitions have keys from a seed received after the reset. ``msg_ready`` is low until the reset has ended and the kept interval and lock enables have been sent to the core domain again. The fabric side starts no new AXI transaction until every transaction issued before the reset has had its response, and drops those responses.
    * - ``rst_fabric_n``
      - top
-     - The AXI outputs go idle with ``axi_rready`` and ``axi_bready`` low, and the transactions in flight are lost. Once the reset ends, the core side issues the cacheable reads and line writes that were in flight again. An uncacheable load in flight is answered with status 1, and an uncacheable store in flight sets bit 4 + c of ``err_flags``, because a device access must not be repeated. ``msg_ready`` is low and ``msg_seed_req`` high while the reset lasts, a packet partly received is lost, and the message link's kept values return to their reset values (section Message link). The caches go on serving hits.
+     - The AXI outputs go idle with ``axi_rready`` and ``axi_bready`` low, and the transactions in flight are lost. Once the reset ends, the core side issues the cacheable reads and line writes that were in flight again. An uncacheable load in flight is answered with status 1, and an uncacheable store in flight sets bit 4 + c of ``err_flags``, because a device access must not be repeated. ``msg_ready`` is low and ``msg_seed_req`` high while the reset lasts, a packet partly received is lost while one taken whole still takes effect, and the message link's kept values return to their reset values (section Message link). The caches go on serving hits.
 
 Core ports
 ----------
