@@ -1208,6 +1208,26 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 0
      - 0
      - the core inputs lost their hold buffers at the top and became the worst paths (-18.2 ps, 18 of 31 failing endpoints), the core outputs took more hold buffers (170 to 230 ps) and missed by up to 6.7 ps; the round kept left 3,739 pins at or over a limit, so sign-off's electrical check would not pass; not kept
+   * - N34
+     - part
+     - the partition flow of c5309c1, the RTL after the reset repairs (scratch)
+     - sign-off
+     - +56.2
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - sign-off on the same build: 28 checks passed, setup +44.3, hold +8.8; its record check failed, since the figures were not recorded
+   * - T40
+     - top
+     - the top flow of c5309c1 on N34's views (scratch)
+     - sign-off slack
+     - -45.9
+     - -9.73 ns
+     - +4.5
+     - 0
+     - 0
+     - before the ECO -86.8 and hold -26.4; worst inside partition 0's store intake (popped to queue_count, 866 um of wire between registers 108 um apart); sign-off slack check: setup -73.3 on 574 endpoints (-10.07 ns), hold -2.8 on 15 (core3_ls_req_addr[23])
    * - R4
      - both
      - make signoff (SIGNOFF_FLAGS=--record) from a clean clone of fec57db with an empty build
@@ -1276,3 +1296,5 @@ Records:
      - the sign-off runs S4, S4P, S4D and S5 on the 6:1 outline, and what they left open
    * - ``signoff_closure.rst``
      - the partition's port skew, hold pads, port buffers and tag memory cuts, the top's March test select, test-enable slew and port buffers, the core-input hold that stays open, every partition port buffered, the request-queue gates leveled and the top's rounds of repair on extracted wires
+   * - ``reset_repairs.rst``
+     - the crossing FIFOs' reset order, invalidates across a fabric reset, ready at reset entry and the line-register bound, with the bench before and after and the layouts N34 and T40
