@@ -147,22 +147,22 @@ The sign-off command's mutation check leaves some mutants alive. Those below wer
    * - ``l1c_sweep.sv:97``, ``state == RESET_CLEAR`` stuck at 0 in ``clear``: no tag clear after a core reset
      - partition
      - Equivalent at the top. The ports stay closed until a rekey sweep has ended, and the key renewal unit asks for every rekey sweep with both caches selected. That sweep writes every set of every tag macro and clears every age, and no request reads a tag before it.
-   * - ``l1c_cache.sv:764`` and ``:765``, the data cache's store buffer allowed to drain in every miss state
+   * - ``l1c_cache.sv:765`` and ``:766``, the data cache's store buffer allowed to drain in every miss state
      - both
      - Equivalent. A line refill and a move wait for an empty buffer before they start, and no store enters the buffer while a miss or move is open. An uncacheable load does not wait for the buffer, but ready admits a load only while at most three entries are held, its own index cycle drains one because it reads no data, and ``MISS_WAIT`` and ``MISS_REQUEST`` drain one each because the squash leaves the pipeline empty. A store that could hold the index-cycle drain back still owes a credit, which keeps ``MISS_WAIT`` open, and draining, until the credit returns several cycles later. The buffer is therefore empty whenever a refill or move drives the data macros.
-   * - ``l1c_cache.sv:669``, the age of a moved line not cleared
+   * - ``l1c_cache.sv:670``, the age of a moved line not cleared
      - partition
      - Equivalent. The moved line is written locked, and the victim choice never takes a locked slot. The lock bit clears only through an unlock that hits the line, whose hit sets the age to 0 in the select stage, or through a sweep, which clears the age as well.
    * - ``l1c_sweep.sv:81``, ``keyed`` updated in every cycle of ``DONE`` (control)
      - partition
      - Equivalent. ``keyed`` is read only when ``DONE`` is left, as ``keyed || rekey``, and ``rekey`` does not change while a sweep is open.
-   * - ``l1c_cache.sv:761``, a store in the access stage left out of the hold on the oldest entry (control)
+   * - ``l1c_cache.sv:762``, a store in the access stage left out of the hold on the oldest entry (control)
      - partition
      - Not equivalent in timing. The oldest entry can be written while a store to its word is in the access stage. That store has read the entry's word in the same cycle, so it merges the right bytes into a new entry. Data stay equal, and only the cycle of the drain and of ready can change.
    * - ``l1c_tag_ram.sv:22``, the March test's enable stuck at 1 for one tag macro (control)
      - partition
      - Equivalent. The extra enables fall in cycles where the March engine drives a read, or a write of the value the test writes to that address next. The test's result and the macro's contents after it are the same.
-   * - ``l1c_store_intake.sv:250``, the idle count of a line register not cleared by its flush
+   * - ``l1c_store_intake.sv:272``, the age count of a line register not cleared by its flush
      - top
      - Equivalent. A flushed register is invalid, its count is read only while it is valid, and the write that makes it valid again clears the count.
    * - ``l1c_tag_ram.sv:23``, the March test's write enable stuck at 1 for one tag macro
@@ -170,11 +170,11 @@ The sign-off command's mutation check leaves some mutants alive. Those below wer
      - Equivalent with the macro model, which reads before it writes. A read step of an element then also writes the value that the element's write step writes to the same address a cycle later, and the read still returns the old contents. A macro that returned the written data on a write cycle would show it.
    * - ``l1c_sync.sv:10``, the first stage of the message link's invalidate-done synchronizer inverted
      - top
-     - Equivalent. The receiver only compares the synchronized toggle with its last copy, which it reloads while the core domain is down and in the first cycle after a fabric reset, when no packet can end. An inverted toggle changes on the same edges.
+     - Equivalent. The receiver only compares the synchronized toggle with its last copy, which it reloads while the core domain is down, when no packet can end. An inverted toggle changes on the same edges.
    * - ``l1c_round_robin.sv:16``, bit 2 of the refill request picker's pointer stuck at 0
      - top
      - Killed by ``miss_order``. When two miss channels wait, a different one is sent to AXI first, against the rotation that "Design specification", section AXI master, now requires. The mutant acts in the compare of one channel, and the read-order rounds reach that case for channels 0 to 5.
-   * - ``l1c_cache.sv:810``, a pending store in the access stage left out of ``drain_free`` (control)
+   * - ``l1c_cache.sv:811``, a pending store in the access stage left out of ``drain_free`` (control)
      - top
      - Not equivalent. Ready can rise a cycle early behind a store that merges into the oldest entry, and the next cycle's ready then falls. The bench does not model the store buffer's occupancy cycle by cycle, so the rule for ready in "Store buffer" is not checked directly.
    * - ``l1c_bist_march.sv:125`` and ``:97``, the March test's flush shortened (control)

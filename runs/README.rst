@@ -1228,6 +1228,16 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 0
      - 0
      - before the ECO -86.8 and hold -26.4; worst inside partition 0's store intake (popped to queue_count, 866 um of wire between registers 108 um apart); sign-off slack check: setup -73.3 on 574 endpoints (-10.07 ns), hold -2.8 on 15 (core3_ls_req_addr[23])
+   * - C12
+     - both
+     - CI from a clean clone of c714fbd, with only PATH and an empty HOME in the environment, beside R6
+     - CI
+     - -45.9
+     - -9.73 ns
+     - +4.5
+     - 0
+     - 0
+     - passed in 20.4 min; the DEF files of both levels equal N34's and T40's; mutants 27 of 30 and 17 of 20 at both levels
    * - R4
      - both
      - make signoff (SIGNOFF_FLAGS=--record) from a clean clone of fec57db with an empty build
