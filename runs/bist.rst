@@ -3,7 +3,7 @@ March test on the final netlists
 
 The March C- engines of both levels were run on the netlists written from the final routed databases, by ``make signoff-bist signoff-bist-refuses`` (part of ``make signoff``) at commit dd1b481 with two simulator threads. The databases were copies of the main build's ``l1c_part/6_final.odb`` (sha256 96c436d5fa66ab9a) and ``l1c_top/6_final.odb`` (sha256 7122a4e434a65b4d). The netlists written from them have sha256 5a82e474f9bd7f98 (partition) and 9edcd1a07ff4bed9 (top). The four simulations, with both netlists written, took 16 s. The logs are in ``build/verif-scripts/bist``.
 
-The same targets ran again on the final layouts of the 6:1 outline (partition N6, database sha256 b832b270fb3304bd, and top T14, 4eafed3dc6c2d1a1, commit 0091370) with four simulator threads, and gave the same figures: 2,566 and 2,568 cycles with no failure, and a failure at both levels with the stuck bit. They ran a third time in the release run R1 (commit 4231917, layouts N26 and T18), where the top's buffer memories take the engine's select through registers of their own, with the same figures again. They ran a fourth time in the release run R2 (commit 48caa14, layouts N26 and T30), with the store link and miss channel registers in the top, and gave the same figures. They ran a fifth time in the release run R5 of release 1.2 (commit dcdaed4, layouts N33 and T36), again with 2,566 and 2,568 cycles and no failure, and a failure at both levels with the stuck bit.
+The same targets ran again on the final layouts of the 6:1 outline (partition N6, database sha256 b832b270fb3304bd, and top T14, 4eafed3dc6c2d1a1, commit 0091370) with four simulator threads, and gave the same figures: 2,566 and 2,568 cycles with no failure, and a failure at both levels with the stuck bit. They ran a third time in the release run R1 (commit 4231917, layouts N26 and T18), where the top's buffer memories take the engine's select through registers of their own, with the same figures again. They ran a fourth time in the release run R2 (commit 48caa14, layouts N26 and T30), with the store link and miss channel registers in the top, and gave the same figures. They ran a fifth time in the release run R5 of release 1.2 (commit dcdaed4, layouts N33 and T36), again with 2,566 and 2,568 cycles and no failure, and a failure at both levels with the stuck bit. They ran a sixth time in the release run R6 of release 1.3 (commit c714fbd, layouts N34 and T40), after the reset repairs, with the same figures and the same failure with the stuck bit.
 
 Every macro is tested over all its words and all its bits, with words of all zeros and all ones. Each engine drives all its macros at once and compares every read, and a level's ``bist_done`` rises when every engine, and at the top every partition, is done.
 

@@ -7,10 +7,22 @@ grid to the M1 rails. The specification's limit on the static drop is 0.5% of th
 a partition (3.5 mV) and 1.9% at the top (13.3 mV). Every figure below is an estimate, because the
 memories' Liberty and power figures are typical only.
 
+Release 1.3
+-----------
+
+In the release run R6 (commit c714fbd, layouts N34 and T40), sign-off's ``ir`` check passes at both levels: 0.484% (3.39 mV) in the partition at 104.5 mW and 1.221% (8.55 mV) at the top at 465.4 mW, with the memories at Liberty power. The own drop run at the specification's power passes in the partition (59.4 mW, 0.262% on VDD at ``clkbuf_leaf_20_clk_core``, 0.329% on VSS at ``clkbuf_leaf_84_clk_core``) and at the top (291.1 mW, 0.693% on VDD at the write-combining buffer's memory (1037.4, 25.6), 0.711% on VSS at partition 3 (998.7, 117.2)). The maps in ``runs/images/`` are now drawn from R6. R6's drop report gives, at the top:
+
+::
+
+    l1c_top VDD worst 1.151% 8.05 mV at g_part[1].u_part x 468.660 y 117.278 layer M1, a pin of g_part[1].u_part
+    l1c_top VDD sources: 44 bumps, 336 feed points, 664.8 mA in all (465.4 mW at 0.7 V); highest 56.17 mA at the bump near (405.1, 115.2), 8 feeds
+    l1c_top VSS worst 1.221% 8.55 mV at g_part[3].u_part x 998.683 y 117.224 layer M1, a pin of g_part[3].u_part
+    l1c_top VSS sources: 44 bumps, 344 feed points, 664.8 mA in all (465.4 mW at 0.7 V); highest 62.89 mA at the bump near (400.1, 162.7), 8 feeds
+
 Release 1.2
 -----------
 
-In the release run R5 (commit dcdaed4, layouts N33 and T36), sign-off's ``ir`` check passes at both levels: 0.484% (3.39 mV) in the partition at 104.4 mW and 1.220% (8.54 mV) at the top at 464.6 mW, with the memories at Liberty power. The own drop run at the specification's power passes in the partition (59.3 mW, 0.411% on VDD at ``clkbuf_leaf_35_clk_core``, 0.271% on VSS) and at the top (290.4 mW, 0.693% on VDD at the write-combining buffer's memory (1037.4, 25.6), 0.710% on VSS at partition 3 (998.7, 117.2)). The maps in ``runs/images/`` are now drawn from R5 (``make drop-pictures``). The per-layer tables below are release 1.1's and were not written again. R5's drop report (``make drop-report``) gives, at the top on VDD:
+In the release run R5 (commit dcdaed4, layouts N33 and T36), sign-off's ``ir`` check passes at both levels: 0.484% (3.39 mV) in the partition at 104.4 mW and 1.220% (8.54 mV) at the top at 464.6 mW, with the memories at Liberty power. The own drop run at the specification's power passes in the partition (59.3 mW, 0.411% on VDD at ``clkbuf_leaf_35_clk_core``, 0.271% on VSS) and at the top (290.4 mW, 0.693% on VDD at the write-combining buffer's memory (1037.4, 25.6), 0.710% on VSS at partition 3 (998.7, 117.2)). R5's maps were drawn with ``make drop-pictures`` and have since been replaced by R6's. The per-layer tables below are release 1.1's and were not written again. R5's drop report (``make drop-report``) gives, at the top on VDD:
 
 ::
 
