@@ -1228,6 +1228,16 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 0
      - 0
      - before the ECO -86.8 and hold -26.4; worst inside partition 0's store intake (popped to queue_count, 866 um of wire between registers 108 um apart); sign-off slack check: setup -73.3 on 574 endpoints (-10.07 ns), hold -2.8 on 15 (core3_ls_req_addr[23])
+   * - R6
+     - both
+     - release 1.3: make signoff (SIGNOFF_FLAGS=--record) from a clean clone of c714fbd with an empty build, then make handoff
+     - sign-off
+     - -73.3
+     - -10,070
+     - -2.8
+     - 0
+     - 0
+     - rebuilt N34 and T40 to the same DEF files; partition SIGNOFF PASS (27 checks; setup +44.3, hold +8.8, port skew 44.3 ps, drop 0.484%, 104.5 mW); top SIGNOFF OPEN with 28 checks passed and slack alone open (setup on 574 endpoints, hold on 15 at FF; drop 1.221%, 465.4 mW, port skew 15.7 ps, DRC on 382 of 1,908 windows); own scripts: scan shift, four-state reset, March test, own drop (0.262% and 0.329%, 0.693% and 0.711%) and grid report pass and refuse their bad inputs, targets fail on the partition's utilization (62.4%, SLVT 7.8% and 13.3% pass), flat timing fails (func setup -74.7 on 1,681, shift setup +43.1, hold -19.5 on bist_fail and bist_done); make handoff wrote every view and the same-views check passed; 2 h 7 min in all
    * - C12
      - both
      - CI from a clean clone of c714fbd, with only PATH and an empty HOME in the environment, beside R6
@@ -1259,7 +1269,7 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 
      - flat timing, functional mode: setup -45.5 on 518 endpoints, worst inside a partition; shift mode: -26.4 on 2 (rst_core_n into reset synchronizers); hold +7.0 in both; scan shift, four-state reset, March test (with its stuck-bit refusals), targets (utilization 62.6%, SLVT 7.0% and 11.1%), grid report pass, and the own drop run passes in the partition (0.411% and 0.271%) and at the top (0.693% and 0.710%)
 
-``signoff.csv`` is written by the sign-off command's ``--record`` option, not by hand. It holds the figures of both levels from the release run R5.
+``signoff.csv`` is written by the sign-off command's ``--record`` option, not by hand. It holds the figures of both levels from the release run R6.
 
 Records:
 

@@ -69,3 +69,26 @@ The partition and the top were laid out again from synthesis on the mended RTL, 
      - -73.3 ps on 574 endpoints and -2.8 ps on 15
 
 The top's worst path in T40 runs inside partition 0's store intake of the write-combining buffer, from its pop flag to its queue count, through 16 gates and 15 buffers over 866 um of wire between registers 108 um apart. The placement spread the intake's logic further than in T36, and the rounds of repair on extracted wires stopped at -45.9 ps. The RTL change adds no logic to that path. The top's setup stays open and was not worked on here.
+
+Release run R6
+--------------
+
+R6 (commit c714fbd) rebuilt N34 and T40 from a clean clone to the same DEF files and ran the sign-off command at both levels and the project's own scripts. The partition ends in SIGNOFF PASS. The top ends in SIGNOFF OPEN with the slack check alone open:
+
+::
+
+    SIGNOFF PASS l1c_part: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    fail setup/func/SS: -0.073332 ns (at least 0), u_wcb.g_intake[0].u_intake.popped$_DFF_P_/QN to u_wcb.g_intake[0].u_intake.queue_count[3]$_DFF_P_/D; 574 of 44774 endpoints miss, by 10.07 ns in all
+    fail hold/func/FF: -0.002766 ns (at least 0), core3_ls_req_addr[23] to g_part[3].u_part/ls_req_addr[23]; 15 of 44726 endpoints miss, by 0.01393 ns in all
+    SIGNOFF OPEN l1c_top (not signed off): 28 passed; open: slack; not applicable: lock, frozen, antenna, faults, record
+
+Two of the project's own scripts fail. The targets script reads the partition's utilization after routing as 62.4%, outside its 62.5 to 63.5%, because the partition synthesized to 32,768 cells in place of 32,902 on the same outline. Flat timing fails in both modes:
+
+::
+
+    func   slow  setup     -0.0747     -36.1270     1681          -0.0690         0.044303
+    func   fast  hold      -0.0195      -0.0340        2           0.0088         0.008842
+    shift  slow  setup      0.0431       0.0000        0           0.0431         0.500122
+    shift  fast  hold      -0.0195      -0.0340        2           0.0088         0.008842
+
+The shift mode's reset miss of release 1.2 (-26.4 ps on ``rst_core_n``) is gone, and the flat hold misses are on ``bist_fail`` and ``bist_done``, measured against a partition register clocked 471 ps late as the port reference. Among the flat setup misses are ``axi_rready`` and ``axi_bready`` at -3.8 ps, whose paths now start at the fabric domain's reset synchronizer. Because the real utilization already fails, the targets script's refusal run in R6 shows only its grid item refusing the bad input.
