@@ -1248,6 +1248,16 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 0
      - 0
      - passed in 20.4 min; the DEF files of both levels equal N34's and T40's; mutants 27 of 30 and 17 of 20 at both levels
+   * - C13
+     - both
+     - CI from a clean clone of ed35b50, with only PATH and an empty HOME in the environment
+     - CI
+     - -45.9
+     - -9.73 ns
+     - +4.5
+     - 0
+     - 0
+     - passed in 19.5 min; the DEF files of both levels equal R6's
    * - R4
      - both
      - make signoff (SIGNOFF_FLAGS=--record) from a clean clone of fec57db with an empty build
