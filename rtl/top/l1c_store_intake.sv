@@ -183,6 +183,8 @@ module l1c_store_intake
 
   // placement of the head store
   // a line register waiting for its flush grant takes no store, so a grant never loses one, but in the grant cycle itself it can be taken over for a new line
+  // a store whose line waits for its flush opens the other register when that is free, so a stream to one line keeps its pace at the age bound
+  // the waiting register is then the older one and is granted first, which keeps the two entries of the line in order
   always_comb begin
     for (int i = 0; i < 2; i++) begin
       blocked[i] = flush_request[i];
@@ -198,9 +200,17 @@ module l1c_store_intake
         write_line[0] = 1'b1;
       end else if (match[1] && !blocked[1]) begin
         write_line[1] = 1'b1;
-      end else if (match[0] || match[1]) begin
+      end else if ((match & flushed) != '0) begin
         write_line = match & flushed;
-        allocate = ((match & flushed) != '0);
+        allocate = 1'b1;
+      end else if (match[0] || match[1]) begin
+        if (!match[0] && free[0]) begin
+          write_line[0] = 1'b1;
+          allocate = 1'b1;
+        end else if (!match[1] && free[1]) begin
+          write_line[1] = 1'b1;
+          allocate = 1'b1;
+        end
       end else if (free[0]) begin
         write_line[0] = 1'b1;
         allocate = 1'b1;
