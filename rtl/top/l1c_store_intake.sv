@@ -62,7 +62,6 @@ module l1c_store_intake
   logic [1:0] data_write;
   logic head_valid;
   logic [LINE_BITS-1:0] head_line;
-  logic [1:0] head_word;
   logic [31:0] head_mask;
   logic head_pop;
 
@@ -77,6 +76,12 @@ module l1c_store_intake
   logic older;
 
   logic [1:0] match;
+  logic [1:0] match_stay;
+  logic [1:0] match_step;
+  logic [31:0] mask_stay;
+  logic [31:0] mask_step;
+  logic [1:0] full_stay;
+  logic [1:0] full_step;
   logic [1:0] blocked;
   logic [1:0] free;
   logic [1:0] fills;
@@ -93,8 +98,6 @@ module l1c_store_intake
   // intake queue, one slot per credit, written straight from the store link
   // the head is read into registers a cycle after its slot is written, so the placement logic starts from flops and the link input only enables the queue
   assign head_line = head.addr[30:5];
-  assign head_word = head.addr[4:3];
-  assign head_mask = {24'd0, head.strb} << (8 * head_word);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -104,7 +107,7 @@ module l1c_store_intake
       if (st_valid) begin
         queue_tail <= (queue_tail == QUEUE_BITS'(STORE_CREDITS - 1)) ? '0 : queue_tail + QUEUE_BITS'(1);
       end
-      queue_count <= queue_count + COUNT_BITS'(st_valid) - COUNT_BITS'(head_pop);
+      queue_count <= head_pop ? queue_count + COUNT_BITS'(st_valid) - COUNT_BITS'(1) : queue_count + COUNT_BITS'(st_valid);
     end
   end
 
@@ -142,6 +145,22 @@ module l1c_store_intake
 
   assign head = popped ? head_step : head_stay;
 
+  // the line compare and the mask are formed for both head candidates, so the pop flag only selects between results
+  assign mask_stay = {24'd0, head_stay.strb} << (8 * head_stay.addr[4:3]);
+  assign mask_step = {24'd0, head_step.strb} << (8 * head_step.addr[4:3]);
+  assign head_mask = popped ? mask_step : mask_stay;
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      match_stay[i] = line_valid[i] & (line_address[i] == head_stay.addr[30:5]);
+      match_step[i] = line_valid[i] & (line_address[i] == head_step.addr[30:5]);
+      full_stay[i] = ((line_mask[i] | mask_stay) == '1);
+      full_step[i] = ((line_mask[i] | mask_step) == '1);
+    end
+  end
+
+  assign match = popped ? match_step : match_stay;
+
   // the data of the placed store follows a cycle later, read by the pointer of that cycle, and is written into its line register then
   always_ff @(posedge clk) begin
     logic [63:0] data;
@@ -175,7 +194,7 @@ module l1c_store_intake
     if (!reset_n) begin
       head_valid <= 1'b0;
     end else begin
-      head_valid <= (queue_count != COUNT_BITS'(head_pop));
+      head_valid <= head_pop ? (queue_count != COUNT_BITS'(1)) : (queue_count != '0);
     end
   end
 
@@ -189,7 +208,6 @@ module l1c_store_intake
     for (int i = 0; i < 2; i++) begin
       blocked[i] = flush_request[i];
       flushed[i] = flush_grant & (flush_source == 2'(i));
-      match[i] = line_valid[i] & (line_address[i] == head_line);
       free[i] = ~line_valid[i] | flushed[i];
     end
     write_line = '0;
@@ -309,7 +327,7 @@ module l1c_store_intake
   // an uncacheable store leaves only when both line registers are empty and every entry of the core has been answered
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      fills[i] = write_line[i] & ~allocate & ((line_mask[i] | head_mask) == '1);
+      fills[i] = write_line[i] & ~allocate & (popped ? full_step[i] : full_stay[i]);
       wants[i] = fills[i] | (line_valid[i] & (line_forced[i] | line_expired[i] | line_full[i] | evict[i] | (head_valid & head.uncached)));
     end
     want_store = head_valid & head.uncached & (line_valid == '0) & store_release;
