@@ -152,6 +152,9 @@ module l1c_wcb
   logic read_stage2;
   logic [5:0] read_entry1;
   logic [5:0] read_entry2;
+  logic [31:3] read_addr;
+  logic [31:0] read_mask;
+  logic read_uncached;
 
   logic ram_ce;
   logic ram_we;
@@ -565,9 +568,13 @@ module l1c_wcb
     end
   end
 
+  // the entry's address and mask are looked up while its line is read, since an issued entry is not written again before its answer
   always_ff @(posedge clk) begin
     read_entry1 <= pick_entry;
     read_entry2 <= read_entry1;
+    read_addr <= entry_addr[read_entry1];
+    read_mask <= entry_mask[read_entry1];
+    read_uncached <= entry_uncached[read_entry1];
   end
 
   // line buffer macro, driven from registers
@@ -608,11 +615,11 @@ module l1c_wcb
     logic [31:0] mask;
     logic [31:3] addr;
     logic half;
-    mask = entry_mask[read_entry2];
-    addr = entry_addr[read_entry2];
+    mask = read_mask;
+    addr = read_addr;
     half = addr[4];
     write_valid = read_stage2 & running;
-    if (entry_uncached[read_entry2]) begin
+    if (read_uncached) begin
       write_request = {read_entry2, 1'b1, addr, 3'b000, 128'd0, 16'd0, ram_rdata[127:0], half ? mask[31:16] : mask[15:0]};
     end else begin
       write_request = {read_entry2, 1'b0, addr[31:5], 5'b00000, ram_rdata[255:128], mask[31:16], ram_rdata[127:0], mask[15:0]};
