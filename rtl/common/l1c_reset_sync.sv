@@ -4,8 +4,9 @@ module l1c_reset_sync (
   output logic rst_sync_n
 );
 
-  logic reset_stage1;
-  logic reset_stage2;
+  // kept apart from equal copies, which stand beside the logic they serve
+  (* keep *) logic reset_stage1;
+  (* keep *) logic reset_stage2;
 
   // the raw reset is sampled as data, since no scan flop has an asynchronous reset
   always_ff @(posedge clk) begin

@@ -142,6 +142,9 @@ module l1c_top
   logic fabric_hold_in_core;
   logic fabric_up_in_core;
   logic fabric_fifo_rst_n;
+  logic fabric_ready_rst_n;
+  logic core_write_hold_n;
+  logic core_write_fifo_rst_n;
 
   l1c_reset_sync u_core_reset (
     .clk(clk_core),
@@ -198,6 +201,23 @@ module l1c_top
   assign core_up_in_fabric = core_pin_in_fabric & core_hold_in_fabric;
   assign core_fifo_rst_n = core_fifo_hold_n & fabric_up_in_core;
   assign fabric_fifo_rst_n = fabric_fifo_hold_n & core_up_in_fabric;
+
+  // copies of a reset for logic far from the rest of its domain
+  // The ready outputs take their own copy of the fabric reset beside the ports, and the write request FIFO's
+  // write half its own copy of the core FIFO hold, so neither path runs through a domain's reset tree.
+  l1c_reset_sync u_fabric_reset_ready (
+    .clk(clk_fabric),
+    .rst_async_n(rst_fabric_n),
+    .rst_sync_n(fabric_ready_rst_n)
+  );
+
+  l1c_reset_sync u_core_write_hold (
+    .clk(clk_core),
+    .rst_async_n(core_rst_n),
+    .rst_sync_n(core_write_hold_n)
+  );
+
+  assign core_write_fifo_rst_n = core_write_hold_n & fabric_up_in_core;
 
   // partition links
   logic [1:0] part_if_req_op [PARTS];
@@ -413,6 +433,7 @@ module l1c_top
   l1c_msg_rx u_msg_rx (
     .clk(clk_fabric),
     .rst_n(fabric_rst_n),
+    .ready_rst_n(fabric_ready_rst_n),
     .core_running(core_up_in_fabric),
     .msg_valid(msg_valid),
     .msg_ready(msg_ready),
@@ -720,7 +741,7 @@ module l1c_top
     .ADDR_BITS(2)
   ) u_write_request_fifo (
     .wr_clk(clk_core),
-    .wr_rst_n(core_fifo_rst_n),
+    .wr_rst_n(core_write_fifo_rst_n),
     .wr_valid(write_push),
     .wr_ready(),
     .wr_data(write_push_data),
@@ -773,6 +794,7 @@ module l1c_top
   ) u_axi_master (
     .clk(clk_fabric),
     .rst_n(fabric_rst_n),
+    .ready_rst_n(fabric_ready_rst_n),
     .core_running(core_up_in_fabric),
     .read_request_valid(read_request_valid),
     .read_request_ready(read_request_ready),
