@@ -41,7 +41,7 @@ A run is chosen with ``+test=NAME`` and ``+seed=N`` (1 unless given). The first 
    * - ``miss_order``
      - hits behind misses on every port, eight victim-age patterns in every cache, and the order of reads held at the AXI port
    * - ``store_stream``
-     - store-hit streams with loads, two interleaved store-miss streams and their intake rate
+     - store-hit streams with loads, two interleaved store-miss streams and their intake rate, one-word streams across the 256-cycle line-register bound
    * - ``memory_order``
      - store then load, fetch miss after a store, misses behind a busy buffer and another core's line register, the 256-cycle line-register timeout, uncacheable order, a line register that takes a store every 100 cycles
    * - ``locks``
@@ -101,10 +101,18 @@ A four-cycle reset holds its pin low over exactly four rising edges of its own c
    * - ``memory_order``
      - core 0 stores one byte (``wstrb`` 0x04) to 0x16000008 every 100 cycles, 30 times, with nothing else running
      - each store's byte, or a later store's, is in memory within 400 cycles of its acceptance, which leaves room for the line register's 256 cycles and the path to AXI
+   * - ``store_stream``
+     - core 0 stores to one cached word (0x10000810) in every cycle, 1,100 times with random non-zero ``wstrb``, with nothing else running
+     - ``ls_req_ready`` stays high, so all 1,100 stores are taken in consecutive cycles, and each store's word, or a later one, is in memory within 320 cycles of its acceptance
+   * - ``store_stream``
+     - all four cores store at once, each to one word of its own uncached line, 1,100 times with random non-zero ``wstrb``
+     - the same for every core
+
+The 320-cycle limit of the one-word streams is the line register's 256 cycles and 64 for the intake queue, the entry, the crossing, the write beats and the memory's response. Over seeds 1 to 8 the longest time seen was 297 cycles.
 
 A line write answered just before a fabric reset may be written again, because its response can be lost with the reset, so only writes answered at least 40 cycles before it are counted.
 
-These phases have known gaps. The four-cycle core resets of ``core_reset`` also pass on RTL whose crossing FIFOs release out of order, because the AXI master's issue gate hides a stale word in that direction. The check that no answered line write is issued again, and the check that no line is read while a write of it is in flight, did not fire on such RTL either, which failed these phases through stale read data instead. ``msg_ready`` is required low during a core reset only from the sixth ``clk_fabric`` edge after the fall, not from the fourth that "Interface and behaviour" gives. At a fabric reset the model sets its lock enable and rekey interval to 0, where the values in force are kept, so a phase that took locks after a fabric reset under a nonzero enable would expect the wrong status. No phase does so today.
+These phases have known gaps. The four-cycle core resets of ``core_reset`` also pass on RTL whose crossing FIFOs release out of order, because the AXI master's issue gate hides a stale word in that direction. The check that no answered line write is issued again, and the check that no line is read while a write of it is in flight, did not fire on such RTL either, which failed these phases through stale read data instead. ``msg_ready`` is required low during a core reset only from the sixth ``clk_fabric`` edge after the fall, not from the fourth that "Interface and behaviour" gives. At a fabric reset the model sets its lock enable and rekey interval to 0, where the values in force are kept, so a phase that took locks after a fabric reset under a nonzero enable would expect the wrong status. No phase does so today. The one-word streams count a store as written when its merged word, or a later one, is in memory, from its acceptance to the write response, so a line register that closed up to about 20 cycles past its 256 would still pass. They run at the rated clocks with the AXI slave's default delays and never fill the write-combining buffer, and ready is checked only in cycles with a store presented.
 
 Figures
 -------
@@ -132,6 +140,9 @@ The bench prints these figures with ``FIGURE``. The throughput figures are taken
    * - ``wcb_store_intake_per_kcycle``
      - ``store_stream``
      - store misses accepted per 1,000 cycles on one port
+   * - ``store_hits_one_word_per_kcycle``
+     - ``store_stream``
+     - store hits to one word accepted per 1,000 cycles on core 0, over 1,100 stores
 
 Mutants that no test kills
 --------------------------

@@ -1635,6 +1635,8 @@ module l1c_tb;
   task automatic test_store_stream();
     int intake;
     int word;
+    int one_word;
+    bit [31:0] address [PARTS];
     watchdog_cycles = 20000;
     start_up();
     warm_caches(8);
@@ -1678,6 +1680,149 @@ module l1c_tb;
     end
     wait_idle();
     drain_and_check();
+
+    // one word stored in every cycle, store hits of core 0
+    address[0] = data_address(0, 64, 2);
+    load(0, address[0]);
+    wait_idle();
+    word_streams(PARTS'(1), address, one_word);
+    $display("FIGURE store_hits_one_word_per_kcycle %0d", one_word);
+    load(0, address[0]);
+    drain_and_check();
+
+    // store misses of all cores at once
+    for (int core = 0; core < PARTS; core++) begin
+      address[core] = store_address(core, 256, 1);
+    end
+    word_streams('1, address, one_word);
+    for (int core = 0; core < PARTS; core++) begin
+      load(core, address[core]);
+    end
+    drain_and_check();
+  endtask
+
+  // Each core of the mask stores to its own word in every cycle, 1,100 times with random strobes,
+  // so its line register reaches the 256-cycle bound four times. Every presented store must be
+  // taken at once, and each must be in memory within BOUND cycles of its acceptance, counted as
+  // in line_register_bound. BOUND allows 64 cycles past the register's 256 for the intake queue,
+  // the entry's line write and its response. The rate returned is that of the slowest stream.
+  task automatic word_streams(bit [PARTS-1:0] cores, bit [31:0] address [PARTS], output int rate);
+    localparam int STORES = 1100;
+    localparam int BOUND = 320;
+    bit [63:0] merged [PARTS][$];
+    longint accepted [PARTS][$];
+    longint written [PARTS][$];
+    longint falls [PARTS][$];
+    longint base [PARTS];
+    longint start [PARTS];
+    int newest [PARTS];
+    int stalled [PARTS];
+    bit held [PARTS];
+    bit [63:0] word;
+    longint stop;
+    bit done;
+    int port;
+    int taken;
+    int late;
+    int first_late;
+    string cycles;
+
+    for (int core = 0; core < PARTS; core++) begin
+      base[core] = accepted_count[2 * core + 1];
+      start[core] = -1;
+      newest[core] = -1;
+      stalled[core] = 0;
+      held[core] = 1'b0;
+      for (int index = 0; index < STORES && cores[core]; index++) begin
+        store(core, address[core], {$urandom(), $urandom()}, 8'($urandom_range(8'hFE, 8'h01)));
+      end
+    end
+
+    // ready, acceptance and arrival in memory, once a cycle
+    stop = core_cycle + 4 * STORES;
+    done = 1'b0;
+    while (!done && core_cycle < stop) begin
+      @(negedge clk_core);
+      done = 1'b1;
+      for (int core = 0; core < PARTS; core++) begin
+        if (!cores[core]) begin
+          continue;
+        end
+        port = 2 * core + 1;
+        if (req_valid[port] === 1'b1 && start[core] < 0) begin
+          start[core] = core_cycle;
+        end
+        if (req_valid[port] === 1'b1 && req_ready[port] !== 1'b1) begin
+          if (!held[core]) begin
+            falls[core].push_back(core_cycle - start[core]);
+          end
+          stalled[core]++;
+          held[core] = 1'b1;
+        end else begin
+          held[core] = 1'b0;
+        end
+        if (accepted_count[port] - base[core] > accepted[core].size()) begin
+          accepted[core].push_back(last_accept[port]);
+          merged[core].push_back(word_of(address[core]));
+          written[core].push_back(-1);
+        end
+
+        // the newest store whose merged word is in memory, and every store before it
+        word = memory_read(address[core][31:3]);
+        for (int index = accepted[core].size() - 1; index > newest[core]; index--) begin
+          if (merged[core][index] == word) begin
+            for (int older = newest[core] + 1; older <= index; older++) begin
+              written[core][older] = core_cycle;
+            end
+            newest[core] = index;
+            break;
+          end
+        end
+        done &= newest[core] == STORES - 1;
+      end
+    end
+
+    rate = 1000;
+    for (int core = 0; core < PARTS; core++) begin
+      if (!cores[core]) begin
+        continue;
+      end
+      taken = accepted[core].size();
+      if (taken < STORES) begin
+        report_error($sformatf("core %0d had %0d of %0d stores to %h accepted after %0d cycles",
+                               core, taken, STORES, address[core], 4 * STORES));
+        rate = 0;
+      end else if ((STORES - 1) * 1000 / (accepted[core][STORES-1] - accepted[core][0]) < rate) begin
+        rate = int'((STORES - 1) * 1000 / (accepted[core][STORES-1] - accepted[core][0]));
+      end
+      if (stalled[core] > 0 && taken > 0) begin
+        cycles = "";
+        foreach (falls[core][index]) begin
+          if (index < 6) begin
+            cycles = {cycles, $sformatf(" %0d", falls[core][index])};
+          end
+        end
+        if (falls[core].size() > 6) begin
+          cycles = {cycles, " and later"};
+        end
+        report_error($sformatf("core %0d ls_req_ready low in %0d cycles of its store stream to %h, %0d stores in %0d cycles; ready fell in stream cycles%s",
+                               core, stalled[core], address[core], taken, accepted[core][taken-1] - start[core], cycles));
+      end
+      late = 0;
+      first_late = -1;
+      for (int index = 0; index < taken; index++) begin
+        if (written[core][index] < 0 || written[core][index] - accepted[core][index] > BOUND) begin
+          late++;
+          if (first_late < 0) begin
+            first_late = index;
+          end
+        end
+      end
+      if (late > 0) begin
+        report_error($sformatf("%0d of %0d stores of core %0d to %h, one a cycle, not in memory within %0d cycles of acceptance (first: store %0d, accepted at cycle %0d, written at cycle %0d)",
+                               late, taken, core, address[core], BOUND, first_late, accepted[core][first_late], written[core][first_late]));
+      end
+    end
   endtask
 
   task automatic test_memory_order();
