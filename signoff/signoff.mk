@@ -27,13 +27,13 @@ signoff-top:
 	signoff run signoff/l1c_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/l1c_top
 
 signoff-scripts: signoff-scan signoff-scan-refuses signoff-xcheck signoff-xcheck-refuses \
-	signoff-bist signoff-bist-refuses signoff-flat signoff-targets signoff-targets-refuses grid-doc-refuses \
-	signoff-drop signoff-drop-refuses
+	signoff-bist signoff-bist-refuses signoff-flat signoff-flat-refuses signoff-targets signoff-targets-refuses \
+	grid-doc-refuses signoff-drop signoff-drop-refuses
 
 # every simulation and layout session already takes SIGNOFF_THREADS, so they run one at a time
 .NOTPARALLEL: signoff-scripts signoff-scan signoff-scan-refuses signoff-xcheck signoff-xcheck-refuses \
-	signoff-bist signoff-bist-refuses signoff-flat signoff-targets signoff-targets-refuses grid-doc-refuses \
-	signoff-drop signoff-drop-refuses $(VERIF_DIR)/flat/summary.txt $(VERIF_DIR)/targets/summary.txt $(VERIF_DIR)/targets/bad/refused
+	signoff-bist signoff-bist-refuses signoff-flat signoff-flat-refuses signoff-targets signoff-targets-refuses grid-doc-refuses \
+	signoff-drop signoff-drop-refuses $(VERIF_DIR)/flat/summary.txt $(VERIF_DIR)/flat/bad/refused $(VERIF_DIR)/targets/summary.txt $(VERIF_DIR)/targets/bad/refused
 
 # gate-level cell models
 # The kit models only its regular threshold cells. The low and super-low flavours get copies renamed
@@ -206,18 +206,24 @@ FLAT_TOP_SPEF_fast ?= $(SIGNOFF_DIR)/l1c_top/parasitics/FF.spef
 FLAT_LIBS_slow := $(SLOW_LIBS) $(TOP_MACRO_LIBS) $(PART_MACRO_LIBS)
 FLAT_LIBS_fast := $(FAST_LIBS) $(TOP_MACRO_LIBS) $(PART_MACRO_LIBS)
 FLAT_LOGS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(VERIF_DIR)/flat/$(mode)_$(corner).log))
+# The constraints are those that the top's own sign-off applied at the corner, so the port delays count from
+# the same reference register among the top's own, as the port budgets do, and not from a partition register.
+FLAT_SCENE_slow := SS
+FLAT_SCENE_fast := FF
+FLAT_SDCS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+	$(SIGNOFF_DIR)/l1c_top/timing/$(mode)/$(FLAT_SCENE_$(corner))/effective.sdc))
 
 FLAT_INPUTS := $(FLAT_PART_NETLIST) $(FLAT_TOP_NETLIST) $(sort $(FLAT_PART_SPEF_slow) $(FLAT_PART_SPEF_fast) \
-	$(FLAT_TOP_SPEF_slow) $(FLAT_TOP_SPEF_fast))
+	$(FLAT_TOP_SPEF_slow) $(FLAT_TOP_SPEF_fast)) $(FLAT_SDCS)
 $(eval $(call stamp,$(VERIF_DIR)/flat/inputs.sha,$(FLAT_INPUTS)))
 
 flat_mode = $(word 1,$(subst _, ,$*))
 flat_corner = $(word 2,$(subst _, ,$*))
 
-$(FLAT_LOGS): $(VERIF_DIR)/flat/%.log: $(VERIF_DIR)/flat/inputs.sha signoff/scripts/flat_timing.tcl \
-		constraints/l1c_top_func.sdc constraints/l1c_top_shift.sdc
+$(FLAT_LOGS): $(VERIF_DIR)/flat/%.log: $(VERIF_DIR)/flat/inputs.sha signoff/scripts/flat_timing.tcl
 	@mkdir -p $(@D)
-	MODE=$(flat_mode) CORNER=$(flat_corner) LIBS="$(FLAT_LIBS_$(flat_corner))" SDC=constraints/l1c_top_$(flat_mode).sdc \
+	MODE=$(flat_mode) CORNER=$(flat_corner) LIBS="$(FLAT_LIBS_$(flat_corner))" \
+	SDC=$(SIGNOFF_DIR)/l1c_top/timing/$(flat_mode)/$(FLAT_SCENE_$(flat_corner))/effective.sdc \
 	PART_NETLIST=$(FLAT_PART_NETLIST) TOP_NETLIST=$(FLAT_TOP_NETLIST) \
 	PART_SPEF=$(FLAT_PART_SPEF_$(flat_corner)) TOP_SPEF=$(FLAT_TOP_SPEF_$(flat_corner)) REPORT=$(@D)/$*.paths.txt \
 	$(SIGNOFF_LAYOUT_RUN) signoff/scripts/flat_timing.tcl > $@.new 2>&1
@@ -228,8 +234,25 @@ $(VERIF_DIR)/flat/summary.txt: $(FLAT_LOGS) signoff/scripts/flat_summary.tcl
 	FLAT_LOGS="$(FLAT_LOGS)" PART_REPORT=$(SIGNOFF_DIR)/l1c_part/report.json \
 	tclsh signoff/scripts/flat_summary.tcl > $@.new; status=$$?; cat $@.new; mv $@.new $@; exit $$status
 
-.PHONY: signoff-flat
+# refusal: the functional constraints at FF with 100 ps more hold uncertainty on clk_core must fail
+$(VERIF_DIR)/flat/bad/refused: $(VERIF_DIR)/flat/inputs.sha signoff/scripts/flat_timing.tcl signoff/scripts/flat_summary.tcl
+	@mkdir -p $(@D)
+	sed -E 's/^set_clock_uncertainty -hold 0\.010000 clk_core$$/set_clock_uncertainty -hold 0.110000 clk_core/' \
+		$(SIGNOFF_DIR)/l1c_top/timing/func/FF/effective.sdc > $(@D)/effective.sdc
+	grep -qx 'set_clock_uncertainty -hold 0.110000 clk_core' $(@D)/effective.sdc
+	MODE=func CORNER=fast LIBS="$(FLAT_LIBS_fast)" SDC=$(@D)/effective.sdc \
+	PART_NETLIST=$(FLAT_PART_NETLIST) TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	PART_SPEF=$(FLAT_PART_SPEF_fast) TOP_SPEF=$(FLAT_TOP_SPEF_fast) REPORT=$(@D)/func_fast.paths.txt \
+	$(SIGNOFF_LAYOUT_RUN) signoff/scripts/flat_timing.tcl > $(@D)/func_fast.log 2>&1
+	grep '^FLAT ' $(@D)/func_fast.log
+	FLAT_LOGS="$(@D)/func_fast.log" PART_REPORT=$(SIGNOFF_DIR)/l1c_part/report.json \
+	tclsh signoff/scripts/flat_summary.tcl > $(@D)/summary.txt; test $$? -eq 1
+	grep -E '^func +fast +hold +-' $(@D)/summary.txt
+	touch $@
+
+.PHONY: signoff-flat signoff-flat-refuses
 signoff-flat: $(VERIF_DIR)/flat/summary.txt
+signoff-flat-refuses: $(VERIF_DIR)/flat/bad/refused
 
 # targets that neither the command nor the floorplan check judges after routing
 FLOORPLAN_CHECK := flow/checks/floorplan.tcl

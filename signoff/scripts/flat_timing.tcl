@@ -19,7 +19,8 @@ foreach partition $partitions {
     read_spef -path [get_full_name $partition] $::env(PART_SPEF)
 }
 
-set ::clock_tree_built 1
+# the top's constraints as its sign-off wrote them out, in ns and fF
+set_cmd_units -time ns -capacitance fF -resistance kohm
 read_sdc $::env(SDC)
 
 # whole design, in ns
@@ -46,6 +47,6 @@ foreach path [find_timing_paths -path_delay $side -to $inside -group_path_count 
     }
 }
 
-report_checks -path_delay $side -group_path_count 5 -fields {slew cap} -digits 1 > $::env(REPORT)
+report_checks -path_delay $side -group_path_count 5 -fields {slew cap} -digits 4 > $::env(REPORT)
 puts [format "FLAT %s %s %s wns_ns %.4f tns_ns %.4f failing %d partition_wns_ns %s" $mode $corner \
     [expr {$side eq "max" ? "setup" : "hold"}] $wns $tns $failing $inner_wns]
