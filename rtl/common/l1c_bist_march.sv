@@ -1,7 +1,8 @@
 module l1c_bist_march #(
   parameter int MACROS = 1,
   parameter int WIDTH = 64,
-  parameter int ADDR_BITS = 8
+  parameter int ADDR_BITS = 8,
+  parameter bit REDUCE_FIRST = 1'b0
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -144,6 +145,9 @@ module l1c_bist_march #(
   assign issue_read = ram_ce & ~ram_we;
 
   // compare one cycle after each read
+  // Every word written is all zeros or all ones. With REDUCE_FIRST each word is reduced to its all-ones and
+  // any-one flags before the expected value picks one, so the reduction can stand at its memory and only
+  // the two flags travel, where the memories lie far apart.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       check <= 1'b0;
@@ -152,7 +156,11 @@ module l1c_bist_march #(
     end else begin
       check <= issue_read;
       for (int macro = 0; macro < MACROS; macro++) begin
-        mismatch[macro] <= check & (ram_rdata[macro] != {WIDTH{expected}});
+        if (REDUCE_FIRST) begin
+          mismatch[macro] <= check & (expected ? ~&ram_rdata[macro] : |ram_rdata[macro]);
+        end else begin
+          mismatch[macro] <= check & (ram_rdata[macro] != {WIDTH{expected}});
+        end
       end
       if (start) begin
         fail <= 1'b0;

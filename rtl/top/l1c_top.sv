@@ -843,7 +843,8 @@ module l1c_top
   l1c_bist_march #(
     .MACROS(2),
     .WIDTH(256),
-    .ADDR_BITS(6)
+    .ADDR_BITS(6),
+    .REDUCE_FIRST(1'b1)
   ) u_bist (
     .clk(clk_core),
     .rst_n(core_rst_n),
