@@ -153,11 +153,12 @@ source flow/scan_swap.tcl
 # drop-point regions
 # Each partition's key and control registers stand in the band right under it, and each pair's key words
 # under the channel between its two partitions, so that the wires from them into the partitions stay short.
-# The registers of the store links and miss channels are left to the placer. Held under the partitions, they
-# drew the west intake queue out over 640 um, and its head paths missed by 341 ps at global route (run T19).
-# Held midway between a partition's pins and the write-combining buffer's memory, for partitions 0 to 3, 0 to
-# 2 or 0 alone, they changed the band's placement, and other paths of the band missed by up to 182 ps (runs
-# T22 and T23), or the repair after routing left 13 router violations (run T26).
+# The registers of the store links and miss channels are left to the placer, but for partition 0's store
+# link, which is held below. Held under the partitions, they drew the west intake queue out over 640 um, and
+# its head paths missed by 341 ps at global route (run T19). Held midway between a partition's pins and the
+# write-combining buffer's memory, for partitions 0 to 3, 0 to 2 or 0 alone, they changed the band's
+# placement, and other paths of the band missed by up to 182 ps (runs T22 and T23), or the repair after
+# routing left 13 router violations (run T26), on the RTL of those runs.
 # The regions are made after the scan swap, which replaces the flops that they hold.
 set parts {}
 foreach index {0 1 2 3} {
@@ -219,6 +220,36 @@ dict for {name box} $drop_boxes {
     }
     hold_in_region $block drop_$name $box [dict get $members $name]
 }
+
+# partition 0's store link
+# Its drop-point registers are held midway between the partition's store pins and the write-combining
+# buffer's memory at the east end. Left free, they stood beside the intake queue, 575 um from the pins, and
+# the slew repair after routing strung that one wire with buffers until it missed setup by 280 ps (run T41).
+set link_pins {}
+foreach iterm [[lindex $parts 0] getITerms] {
+    if {[string match st_* [[$iterm getMTerm] getName]]} {
+        lappend link_pins [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]
+    }
+}
+set wcb_memory {}
+foreach inst $buffers {
+    if {[string match u_wcb.* [$inst getName]]} {
+        lappend wcb_memory $inst
+    }
+}
+if {![llength $link_pins] || [llength $wcb_memory] != 1} {
+    error "floorplan: partition 0 store pins ([llength $link_pins]) or the write-combining buffer's memory not found"
+}
+set link_centre [expr {([tcl::mathop::+ {*}$link_pins] / [llength $link_pins] + [[[lindex $wcb_memory 0] getBBox] xMin]) / 2}]
+set reach [expr {round(30.0 * $dbu)}]
+set link_registers {}
+foreach inst [$block getInsts] {
+    if {[string match {g_link_drop\[0\].store_*} [string map {\\ {}} [$inst getName]]]} {
+        lappend link_registers $inst
+    }
+}
+hold_in_region $block link_part0 [list [expr {$link_centre - $reach}] [[$block getCoreArea] yMin] \
+    [expr {$link_centre + $reach}] [expr {$drop_top - $drop_depth}]] $link_registers
 
 # march test engine
 # The engine drives both buffer memories, one at each end of the band, so its registers are held at the
