@@ -115,7 +115,7 @@ Top units
 Write-combining buffer
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Each partition has two open line registers (256 data bits, a 32-bit byte mask and the line address) in front of the buffer macro. A store to a line held in a register merges into it. A store to a third line closes the older register into an entry. Two streams of sequential stores from one core thus cost one macro write and one macro read per line. The 64 entries keep their line address and byte mask in flops.
+Each partition has two open line registers (256 data bits, a 32-bit byte mask and the line address) in front of the buffer macro. A store to a line held in a register merges into it. A store to a third line closes the older register into an entry. A register that is closing takes no store until its entry is made, so a store to its line opens the other register when that one is free, and only waits when it is not. The closing register is then the older, and its entry is made first, so the two entries of the line keep their order. A stream of stores to one line therefore runs at one a cycle across the 256-cycle bound below. Two streams of sequential stores from one core thus cost one macro write and one macro read per line. The 64 entries keep their line address and byte mask in flops.
 
 .. list-table::
    :header-rows: 1
@@ -185,7 +185,7 @@ Clocks and resets
      - 10 ns
      - AXI protocol engine, message link receiver, fabric halves of the crossing FIFOs
 
-The clocks are asynchronous. Crossing paths are bounded by a maximum delay of 0.952 ns. Each domain has its own reset port and a two-stage reset synchronizer behind a wrapper, and all logic behind it uses the synchronous reset, because ASAP7's scan flops have no asynchronous reset. Each reset is also synchronized into the other domain, and either reset clears both halves of every crossing FIFO, except the command FIFO, which only a core reset clears. Each domain's FIFO halves enter reset two cycles after its own logic, and a half held by the other domain's reset is released only once that domain's own half has been released and the release has been synchronized, so the other half's cleared pointers have crossed first.
+The clocks are asynchronous. Crossing paths are bounded by a maximum delay of 0.952 ns. Each domain has its own reset port and a two-stage reset synchronizer behind a wrapper, and all logic behind it uses the synchronous reset, because ASAP7's scan flops have no asynchronous reset. Each reset is also synchronized into the other domain, and either reset clears both halves of every crossing FIFO, except the command FIFO, which only a core reset clears. Each domain's FIFO halves enter reset two cycles after its own logic, and a half held by the other domain's reset is released only once that domain's own half has been released and the release has been synchronized, so the other half's cleared pointers have crossed first. Two copies of a synchronizer serve logic far from the rest of its domain: ``axi_rready``, ``axi_bready`` and ``msg_ready`` are gated by a copy of the fabric reset synchronizer of their own, and the write request FIFO's core half takes its own copy of the core FIFO hold. Their flops carry ``keep``, so synthesis does not merge them with the originals.
 
 .. list-table::
    :header-rows: 1
@@ -204,7 +204,7 @@ Test is full scan with clock gating. Every flop is swapped for its scan twin of 
 
 Mode ``shift`` holds ``scan_en`` and ``test_mode`` at 1 and runs both clocks at 100 MHz. The clock gates are ASAP7 ICG cells behind a wrapper, with ``test_mode`` on their test enable. Both test controls are constant in each mode, so the placer's repair leaves their nets alone. The stitch therefore builds their trees itself, with at most 12 loads on each buffer, and gives each partition pin of these trees a buffer of its own at the pin. Case analysis is lifted during the electrical repairs, so that the trees meet the slew limit.
 
-A March C- engine in each partition tests its 32 macros in parallel, and one at the top tests the two buffer macros. BIST runs at functional speed in ``func``. The longest test is that of the 256-word data macros, 10 x 256 = 2,560 accesses, and the test takes 2,568 core cycles from the rising edge of ``bist_run`` to ``bist_done``. At the top, each buffer macro takes the engine's active flag through a register of its own beside the macro (``bist_select_wcb``, ``bist_select_refill``), which switches the macro's input multiplexers and holds off the macro's own users. The copy rises one cycle after the flag, together with the engine's first macro enable, which is also registered, and falls one cycle after the engine's flush. Taken straight from the engine's state decode, the flag had set the top's worst path, across the band to the east macro (run T14).
+A March C- engine in each partition tests its 32 macros in parallel, and one at the top tests the two buffer macros. BIST runs at functional speed in ``func``. The longest test is that of the 256-word data macros, 10 x 256 = 2,560 accesses, and the test takes 2,568 core cycles from the rising edge of ``bist_run`` to ``bist_done``. At the top, each buffer macro takes the engine's active flag through a register of its own beside the macro (``bist_select_wcb``, ``bist_select_refill``), which switches the macro's input multiplexers and holds off the macro's own users. The copy rises one cycle after the flag, together with the engine's first macro enable, which is also registered, and falls one cycle after the engine's flush. Taken straight from the engine's state decode, the flag had set the top's worst path, across the band to the east macro (run T14). Every word the engine writes is all zeros or all ones, so the top's engine compares each buffer macro's read word as its any-one flag against an expected 0 and its all-ones flag against an expected 1. The reductions stand by their macro, and two flags a macro cross the band to the engine.
 
 Floorplan
 ---------
@@ -312,6 +312,9 @@ Some of the band's registers are held in placement regions, made after the scan 
    * - drop point of pair q
      - from 60 um west to 60 um east of the channel between partitions 2q and 2q + 1, the top 16 um of the band
      - the pair's ``key_index`` and ``key_data`` registers
+   * - partition 0's store link
+     - 60 um centred midway between partition 0's store pins and the write-combining buffer memory's west edge, below the drop points
+     - the drop-point registers of partition 0's store link (``g_link_drop[0].store_*``)
    * - march test engine
      - 80 um at the die's centre, below the drop points
      - the registers of the top's March test engine, which serves both buffer memories
@@ -348,7 +351,7 @@ The four partition clock pins hang from a balanced spine of their own, laid out 
 
 A chain of buffers at the root of the band's tree aligns the band with the partitions. The script adds one BUFx4f at a time between the clock port and the band's tree, and after each it estimates the mean clock arrival at the band's registers and at the partitions' core port registers, which is the arrival at a partition pin plus the mean from the partition's slow view. It stops once the partitions are at least 8 ps ahead of the band at the slow corner in this estimate. On extracted wires the band's tree comes out faster than estimated and the spine a little slower, which put the partitions' port registers 37 to 42 ps later against the band than the estimate (runs T18 and T20); the stopping point allows for half of that. In the delivered layout (T36) the difference is 80.5 ps, which leaves the partitions' core port registers 56.7 ps behind the band's mean at SS and 35.6 ps at FF on extracted wires (late arrivals). Three more stages (run T39) moved the setup misses from the core outputs to the core inputs without closing either. Aligned to the estimate, the core inputs missed hold at FF; aligned 40 ps further on, the core outputs took hold buffers and missed setup by 61 ps (run T24). Stopping one stage early instead (run T9) left the core inputs more hold to pad at the fast corner, and one then missed setup behind five hold buffers. A laid-out binary trunk along the band was tried first (run T1). It split at the die's centre, where most of the band's logic lies, so paths across the centre shared only the root, and the derates of about 650 ps of unshared clock path left the write-combining buffer's control 193 ps short.
 
-Partition 0's store link registers (``g_link_drop[0].store_*``) take their clock through three more buffers on each of their leaf nets, about 70 ps at SS. The placer sets them beside partition 0's intake queue near the east memory, so their inputs come over the longest wire of the top from partition 0's pins, while their outputs reach the queue over a few microns; without the skew their inputs missed setup by 61.7 ps with 186.7 ps to spare at their outputs (run T25).
+Partition 0's store link registers (``g_link_drop[0].store_*``) take their clock through three more buffers on each of their leaf nets, about 70 ps at SS. Their inputs come over the longest wire of the top from partition 0's pins. Without the skew, and placed beside partition 0's intake queue near the east memory, their inputs missed setup by 61.7 ps with 186.7 ps to spare at their outputs (run T25). They are now held in a region midway between partition 0's store pins and the east memory. In T48 they stand at its east edge, about 450 um from the pins and 150 um from the queue, and the skew stays.
 
 The buffer memories' clock pins are taken off the tree and each gets a buffer of its own, of the same cell as the nearest register's leaf buffer and fed from its input, beside it. Hung on the leaf itself, a memory slowed that leaf's edges to 71 ps at the typical corner.
 
