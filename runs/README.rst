@@ -1258,6 +1258,146 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 0
      - 0
      - passed in 19.5 min; the DEF files of both levels equal R6's
+   * - N35
+     - part
+     - scratch: the RTL of 03ab2ee, the partition 250.992 um wide (width cut 0.94% for utilization)
+     - GDS
+     - +28.6
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - utilization 63.1%; became the base of T41 to T43 and T46, and was set aside because the die it gives is 1,049.76 um wide
+   * - T41
+     - top
+     - scratch: 03ab2ee on N35's views, die 1,049.76 x 179.28 um
+     - GDS
+     - -279.9
+     - -10.39 ns
+     - +4.1
+     - 0
+     - 0
+     - global route -28.1 (-1.19 ns in all), routed -60.0; the rounds' slew repair strung partition 0's store link, whose drop-point registers stood 575 um from the partition's pins, with buffers until it missed by 279.9 ps; the intake and write request paths are gone from the misses
+   * - T42
+     - top
+     - scratch: T41 with partition 0's store link registers held midway to the east memory
+     - GDS
+     - -26.7
+     - -0.78 ns
+     - +4.7
+     - 0
+     - 0
+     - 3,130 pins still at or over a limit after the rounds; the bare grid dropped 1.93% on VSS at the die's south-west corner, over its 1.9%, since 21 bump columns on the narrower die leave the outer ones 24.9 um in
+   * - T43
+     - top
+     - scratch: T42 with 9.65 um ends, die 1,059.264 um
+     - global route
+     - 
+     - 
+     - 
+     - 2,606
+     - 
+     - stopped: the north rows over partitions 1 and 2 ended 3 tracks over at global route
+   * - N36
+     - part
+     - scratch: the partition 253.368 x 117.72 um, south row 6.75 um
+     - GDS
+     - +48.2
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - utilization 63.3%
+   * - T44
+     - top
+     - scratch: the top on N36, die 1,059.264 x 178.2 um
+     - GDS
+     - -205.2
+     - -7.22 ns
+     - +5.1
+     - 0
+     - 0
+     - global route -246.5; refill bus data and a scan output across the band; not kept
+   * - N37
+     - part
+     - scratch: the partition 252.288 um wide
+     - GDS
+     - +41.7
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 
+   * - T45
+     - top
+     - scratch: the top on N37, die 1,054.944 um
+     - global route
+     - 
+     - 
+     - 
+     - yes
+     - 
+     - clock tree -511.2 on axi_awready into the AXI master; stopped at global route with congestion
+   * - T46
+     - top
+     - scratch: T42 with 1.5 um M8 straps (bare grid 1.89%)
+     - repair after routing (stopped)
+     - 
+     - 
+     - 
+     - 0
+     - 6,663
+     - global route -1,152.3 on one AO32x1 in the refill request select; the wider M8 changed the placement
+   * - N38
+     - part
+     - the RTL of 03ab2ee on the 253.368 x 118.8 um outline of R6
+     - GDS
+     - +52.2
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - utilization 62.6% (32,887 cells at synthesis, against 32,768 in R6); the partition of release 1.4
+   * - T47
+     - top
+     - scratch: 03ab2ee on N38's views, R6's die, with partition 0's store link region
+     - repair after routing (stopped)
+     - -175.7
+     - -4.77 ns
+     - +5.5
+     - 0
+     - 0
+     - global route -195.9 on the March test compare (expected to mismatch) and the refill request select
+   * - T48
+     - top
+     - 71f536f and the region of 7c311ee on N38's views
+     - GDS
+     - +0.4
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - global route -78.7 (-0.42 ns in all), routed -3.6; 1,195 pins at or over a limit after the rounds; the bare grid drops 1.86% and 1.76%, as in R6; the top of release 1.4
+   * - R7
+     - both
+     - release 1.4: make signoff (SIGNOFF_FLAGS=--record) from a clean clone of d4ecebd with an empty build, then make handoff
+     - sign-off
+     - -7.8
+     - -88
+     - +5.6
+     - 0
+     - 0
+     - rebuilt N38 and T48 to the same DEF files; partition SIGNOFF PASS (27 checks; setup +20.6, hold +10.1, port skew 29.2 ps, drop 0.484%, 104.3 mW, utilization 62.6%); top SIGNOFF OPEN with 27 checks passed, slack and electrical open (setup on 26 endpoints, one slew pin at 353.7 ps; hold met, drop 1.219%, 464.3 mW, port skew 17.0 ps, DRC on 382 of 1,908 windows, mutants 27 of 30 and 17 of 20); own scripts: scan shift, four-state reset, March test (2,566 and 2,568 cycles), targets (62.6%, SLVT 8.7% and 12.2%), grid report and own drop (0.294% and 0.300%, 0.746% and 0.846%) pass and refuse their bad inputs; flat timing fails (setup -125.9 on the reset into partition 3, 7 endpoints; hold -0.2 on 2) and refuses its bad input; make handoff wrote every view and the same-views check passed; 2 h 21 min in all
+   * - C14
+     - both
+     - CI from a clean clone of d4ecebd, with only PATH and an empty HOME in the environment, beside R7
+     - CI
+     - +0.4
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - passed in 26.7 min; the DEF files of both levels equal N38's and T48's; mutants 27 of 30 and 17 of 20 at both levels
    * - R4
      - both
      - make signoff (SIGNOFF_FLAGS=--record) from a clean clone of fec57db with an empty build
@@ -1279,7 +1419,7 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 
      - flat timing, functional mode: setup -45.5 on 518 endpoints, worst inside a partition; shift mode: -26.4 on 2 (rst_core_n into reset synchronizers); hold +7.0 in both; scan shift, four-state reset, March test (with its stuck-bit refusals), targets (utilization 62.6%, SLVT 7.0% and 11.1%), grid report pass, and the own drop run passes in the partition (0.411% and 0.271%) and at the top (0.693% and 0.710%)
 
-``signoff.csv`` is written by the sign-off command's ``--record`` option, not by hand. It holds the figures of both levels from the release run R6.
+``signoff.csv`` is written by the sign-off command's ``--record`` option, not by hand. It holds the figures of both levels from the release run R7.
 
 Records:
 
@@ -1328,3 +1468,5 @@ Records:
      - the partition's port skew, hold pads, port buffers and tag memory cuts, the top's March test select, test-enable slew and port buffers, the core-input hold that stays open, every partition port buffered, the request-queue gates leveled and the top's rounds of repair on extracted wires
    * - ``reset_repairs.rst``
      - the crossing FIFOs' reset order, invalidates across a fabric reset, ready at reset entry and the line-register bound, with the bench before and after and the layouts N34 and T40
+   * - ``store_streams_relayout.rst``
+     - the free-register rule for one-line store streams, the RTL changes that shortened the top's worst paths, the outlines tried for the partition's utilization, flat timing's port reference, and release run R7

@@ -7,10 +7,15 @@ grid to the M1 rails. The specification's limit on the static drop is 0.5% of th
 a partition (3.5 mV) and 1.9% at the top (13.3 mV). Every figure below is an estimate, because the
 memories' Liberty and power figures are typical only.
 
+Release 1.4
+-----------
+
+In the release run R7 (commit d4ecebd, layouts N38 and T48), sign-off's ``ir`` check passes at both levels: 0.484% (3.39 mV) in the partition at 104.3 mW and 1.219% (8.53 mV) at the top at 464.3 mW, with the memories at Liberty power. The own drop run at the specification's power passes in the partition (59.2 mW, 0.294% on VDD at ``FILLER_209_3923``, 0.300% on VSS at ``clkbuf_leaf_11_clk_core``) and at the top (290.1 mW, 0.746% on VDD at ``clock_band_delay_2`` (528.4, 38.6), 0.846% on VSS at ``clkbuf_leaf_136_clk_core`` (529.0, 38.3)). The top's worst nodes moved from the write-combining buffer's memory and partition 3 to the band's centre, where the March test engine and the chain of delay buffers at the root of the band's clock tree stand. The maps in ``runs/images/`` are now drawn from R7, and R7's drop report was not copied here.
+
 Release 1.3
 -----------
 
-In the release run R6 (commit c714fbd, layouts N34 and T40), sign-off's ``ir`` check passes at both levels: 0.484% (3.39 mV) in the partition at 104.5 mW and 1.221% (8.55 mV) at the top at 465.4 mW, with the memories at Liberty power. The own drop run at the specification's power passes in the partition (59.4 mW, 0.262% on VDD at ``clkbuf_leaf_20_clk_core``, 0.329% on VSS at ``clkbuf_leaf_84_clk_core``) and at the top (291.1 mW, 0.693% on VDD at the write-combining buffer's memory (1037.4, 25.6), 0.711% on VSS at partition 3 (998.7, 117.2)). The maps in ``runs/images/`` are now drawn from R6. R6's drop report gives, at the top:
+In the release run R6 (commit c714fbd, layouts N34 and T40), sign-off's ``ir`` check passes at both levels: 0.484% (3.39 mV) in the partition at 104.5 mW and 1.221% (8.55 mV) at the top at 465.4 mW, with the memories at Liberty power. The own drop run at the specification's power passes in the partition (59.4 mW, 0.262% on VDD at ``clkbuf_leaf_20_clk_core``, 0.329% on VSS at ``clkbuf_leaf_84_clk_core``) and at the top (291.1 mW, 0.693% on VDD at the write-combining buffer's memory (1037.4, 25.6), 0.711% on VSS at partition 3 (998.7, 117.2)). R6's maps have since been replaced by R7's. R6's drop report gives, at the top:
 
 ::
 
