@@ -1398,6 +1398,16 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 0
      - 0
      - passed in 26.7 min; the DEF files of both levels equal N38's and T48's; mutants 27 of 30 and 17 of 20 at both levels
+   * - C15
+     - both
+     - CI from a clean clone of 3d4e538, with only PATH and an empty HOME in the environment
+     - CI
+     - +0.4
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - passed in 24.1 min; the DEF files of both levels equal R7's
    * - R4
      - both
      - make signoff (SIGNOFF_FLAGS=--record) from a clean clone of fec57db with an empty build
