@@ -1378,6 +1378,56 @@ Each row is one run of the flow or of the sign-off command that decided somethin
      - 0
      - 0
      - global route -78.7 (-0.42 ns in all), routed -3.6; 1,195 pins at or over a limit after the rounds; the bare grid drops 1.86% and 1.76%, as in R6; the top of release 1.4
+   * - FLR
+     - both
+     - the flat timing script of 3a33c93 on R6's netlists, parasitics and effective constraints, in the working build
+     - own script
+     - -74.7
+     - -10.28 ns
+     - -13.4
+     - 
+     - 
+     - functional setup on 607 endpoints (1,681 with the old reference), hold at FF on core inputs into the partitions' store queues in place of -19.5 on bist_fail and bist_done; the refusal run with 100 ps more hold uncertainty failed at -110.8
+   * - IR3
+     - top
+     - scratch: the bare grid of T42's floorplan with the outer bumps within 20 um of every edge (22 columns)
+     - bare grid
+     - 
+     - 
+     - 
+     - 
+     - 
+     - VDD 2.61% and VSS 1.81%, worse than the 1.73% and 1.93% of 21 columns, since the outer pads then feed few straps inside the die; not kept. With 1.5 um M8 straps and 21 columns: 1.72% and 1.89%, taken into T46
+   * - T49
+     - top
+     - scratch: T46 (N35, 1.5 um M8) with the March test compare of 71f536f, beside T48
+     - global route
+     - 
+     - 
+     - 
+     - 1,050
+     - 
+     - clock tree -589.5 on the refill channel state into check_line; global routing ended with congestion; the narrower partition was then set aside
+   * - S10P
+     - part
+     - the partition sign-off of N38 in the working build
+     - sign-off
+     - +20.6
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 28 checks passed; the record check failed, since the figures were not recorded
+   * - S10
+     - top
+     - sign-off --only slack, electrical and clocks on T48 in the working build, with the pending rows of 7c311ee
+     - sign-off slack
+     - -7.8
+     - -88
+     - +5.6
+     - 0
+     - 0
+     - setup misses on 26 endpoints (25 core inputs, axi_arready), no hold miss, one slew pin at 353.7 ps against 320 ps, clocks pass; its slack check failed on the stale hold row, which was dropped and the slew pin listed (d4ecebd); a first start of R7 from 7c311ee was stopped in its partition sign-off for this
    * - R7
      - both
      - release 1.4: make signoff (SIGNOFF_FLAGS=--record) from a clean clone of d4ecebd with an empty build, then make handoff

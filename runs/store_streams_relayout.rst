@@ -133,3 +133,5 @@ What failed or went unchecked
 - The partition's utilization meets its target by 0.1 point, on an outline that did not change.
 - The top flow stays sensitive to small changes in its inputs. Of eight top layouts after the RTL changes, two could be kept (T42 and T48), and T42's narrower die failed the bare grid's drop.
 - The one-word streams' weaknesses are listed in the testbench description.
+- The stuck-bit refusal of the March test at the top plants its bit in a partition's memory, so the top's own engine, whose compare changed in 71f536f, is not seen to fail on a stuck bit of a buffer memory. Its compare is the old one rewritten for words of all zeros or all ones, which are the only words the engine writes, and the top's March test passes in 2,568 cycles.
+- The flat timing run on R6's data, the bare-grid trial IR3 and the sign-off check S10 were made in the working build, not from a commit's clean clone.
