@@ -1636,8 +1636,9 @@ module l1c_tb;
     int intake;
     int word;
     int one_word;
+    int two_lines;
     bit [31:0] address [PARTS];
-    watchdog_cycles = 20000;
+    watchdog_cycles = 30000;
     start_up();
     warm_caches(8);
 
@@ -1699,26 +1700,52 @@ module l1c_tb;
       load(core, address[core]);
     end
     drain_and_check();
+
+    // two lines of core 0, every sixteenth store to the second, first cached
+    address[0] = 32'h3A00_0010;
+    load(0, address[0]);
+    load(0, address[0] + 32'h7F8);
+    wait_idle();
+    word_streams(PARTS'(1), address, two_lines, 2200, 16, 32'h7F8, 1'b1);
+    $display("FIGURE store_two_lines_hit_per_kcycle %0d", two_lines);
+    load(0, address[0]);
+    load(0, address[0] + 32'h7F8);
+    drain_and_check();
+
+    // the same on two lines never loaded
+    address[0] = store_address(0, 512, 2);
+    word_streams(PARTS'(1), address, two_lines, 2200, 16, 32'h7F8, 1'b1);
+    $display("FIGURE store_two_lines_miss_per_kcycle %0d", two_lines);
+    load(0, address[0]);
+    load(0, address[0] + 32'h7F8);
+    drain_and_check();
   endtask
 
-  // Each core of the mask stores to its own word in every cycle, 1,100 times with random strobes,
+  // Each core of the mask stores to its own word in every cycle, by default 1,100 times with random strobes,
   // so its line register reaches the 256-cycle bound four times. Every presented store must be
   // taken at once, and each must be in memory within BOUND cycles of its acceptance, counted as
   // in line_register_bound. BOUND allows 64 cycles past the register's 256 for the intake queue,
   // the entry's line write and its response. The rate returned is that of the slowest stream.
-  task automatic word_streams(bit [PARTS-1:0] cores, bit [31:0] address [PARTS], output int rate);
-    localparam int STORES = 1100;
+  // With a nonzero period, every period-th store goes to the word offset bytes further on, so two
+  // line registers stay open at once, and the stores of each word are tracked on their own.
+  task automatic word_streams(bit [PARTS-1:0] cores, bit [31:0] address [PARTS], output int rate,
+                              input int stores = 1100, input int period = 0, input bit [31:0] offset = '0,
+                              input bit full_words = 1'b0);
     localparam int BOUND = 320;
+    bit [31:0] target [PARTS][2];
     bit [63:0] merged [PARTS][$];
+    bit second [PARTS][$];
     longint accepted [PARTS][$];
     longint written [PARTS][$];
     longint falls [PARTS][$];
     longint base [PARTS];
     longint start [PARTS];
-    int newest [PARTS];
+    int newest [PARTS][2];
+    int settled [PARTS];
     int stalled [PARTS];
     bit held [PARTS];
     bit [63:0] word;
+    bit side;
     longint stop;
     bit done;
     int port;
@@ -1726,20 +1753,25 @@ module l1c_tb;
     int late;
     int first_late;
     string cycles;
+    string words;
 
     for (int core = 0; core < PARTS; core++) begin
       base[core] = accepted_count[2 * core + 1];
+      target[core][0] = address[core];
+      target[core][1] = address[core] + offset;
       start[core] = -1;
-      newest[core] = -1;
+      newest[core] = '{-1, -1};
+      settled[core] = 0;
       stalled[core] = 0;
       held[core] = 1'b0;
-      for (int index = 0; index < STORES && cores[core]; index++) begin
-        store(core, address[core], {$urandom(), $urandom()}, 8'($urandom_range(8'hFE, 8'h01)));
+      for (int index = 0; index < stores && cores[core]; index++) begin
+        side = period > 0 && index % period == period - 1;
+        store(core, target[core][side], {$urandom(), $urandom()}, full_words ? 8'hFF : 8'($urandom_range(8'hFE, 8'h01)));
       end
     end
 
     // ready, acceptance and arrival in memory, once a cycle
-    stop = core_cycle + 4 * STORES;
+    stop = core_cycle + 4 * stores;
     done = 1'b0;
     while (!done && core_cycle < stop) begin
       @(negedge clk_core);
@@ -1762,23 +1794,30 @@ module l1c_tb;
           held[core] = 1'b0;
         end
         if (accepted_count[port] - base[core] > accepted[core].size()) begin
+          side = period > 0 && accepted[core].size() % period == period - 1;
           accepted[core].push_back(last_accept[port]);
-          merged[core].push_back(word_of(address[core]));
+          second[core].push_back(side);
+          merged[core].push_back(word_of(target[core][side]));
           written[core].push_back(-1);
         end
 
-        // the newest store whose merged word is in memory, and every store before it
-        word = memory_read(address[core][31:3]);
-        for (int index = accepted[core].size() - 1; index > newest[core]; index--) begin
-          if (merged[core][index] == word) begin
-            for (int older = newest[core] + 1; older <= index; older++) begin
-              written[core][older] = core_cycle;
+        // the newest store whose merged word is in memory, and every store to that word before it
+        for (int lane = 0; lane < (period > 0 ? 2 : 1); lane++) begin
+          word = memory_read(target[core][lane][31:3]);
+          for (int index = accepted[core].size() - 1; index > newest[core][lane]; index--) begin
+            if (second[core][index] == lane && merged[core][index] == word) begin
+              for (int older = newest[core][lane] + 1; older <= index; older++) begin
+                if (second[core][older] == lane) begin
+                  written[core][older] = core_cycle;
+                  settled[core]++;
+                end
+              end
+              newest[core][lane] = index;
+              break;
             end
-            newest[core] = index;
-            break;
           end
         end
-        done &= newest[core] == STORES - 1;
+        done &= settled[core] == stores;
       end
     end
 
@@ -1788,12 +1827,13 @@ module l1c_tb;
         continue;
       end
       taken = accepted[core].size();
-      if (taken < STORES) begin
-        report_error($sformatf("core %0d had %0d of %0d stores to %h accepted after %0d cycles",
-                               core, taken, STORES, address[core], 4 * STORES));
+      words = period > 0 ? $sformatf("%h and %h", target[core][0], target[core][1]) : $sformatf("%h", address[core]);
+      if (taken < stores) begin
+        report_error($sformatf("core %0d had %0d of %0d stores to %s accepted after %0d cycles",
+                               core, taken, stores, words, 4 * stores));
         rate = 0;
-      end else if ((STORES - 1) * 1000 / (accepted[core][STORES-1] - accepted[core][0]) < rate) begin
-        rate = int'((STORES - 1) * 1000 / (accepted[core][STORES-1] - accepted[core][0]));
+      end else if ((stores - 1) * 1000 / (accepted[core][stores-1] - accepted[core][0]) < rate) begin
+        rate = int'((stores - 1) * 1000 / (accepted[core][stores-1] - accepted[core][0]));
       end
       if (stalled[core] > 0 && taken > 0) begin
         cycles = "";
@@ -1805,8 +1845,8 @@ module l1c_tb;
         if (falls[core].size() > 6) begin
           cycles = {cycles, " and later"};
         end
-        report_error($sformatf("core %0d ls_req_ready low in %0d cycles of its store stream to %h, %0d stores in %0d cycles; ready fell in stream cycles%s",
-                               core, stalled[core], address[core], taken, accepted[core][taken-1] - start[core], cycles));
+        report_error($sformatf("core %0d ls_req_ready low in %0d cycles of its store stream to %s, %0d stores in %0d cycles; ready fell in stream cycles%s",
+                               core, stalled[core], words, taken, accepted[core][taken-1] - start[core], cycles));
       end
       late = 0;
       first_late = -1;
@@ -1819,8 +1859,8 @@ module l1c_tb;
         end
       end
       if (late > 0) begin
-        report_error($sformatf("%0d of %0d stores of core %0d to %h, one a cycle, not in memory within %0d cycles of acceptance (first: store %0d, accepted at cycle %0d, written at cycle %0d)",
-                               late, taken, core, address[core], BOUND, first_late, accepted[core][first_late], written[core][first_late]));
+        report_error($sformatf("%0d of %0d stores of core %0d to %s, one a cycle, not in memory within %0d cycles of acceptance (first: store %0d, accepted at cycle %0d, written at cycle %0d)",
+                               late, taken, core, words, BOUND, first_late, accepted[core][first_late], written[core][first_late]));
       end
     end
   endtask
