@@ -115,7 +115,7 @@ Top units
 Write-combining buffer
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Each partition has two open line registers (256 data bits, a 32-bit byte mask and the line address) in front of the buffer macro. A store to a line held in a register merges into it. A store to a third line closes the older register into an entry. A register that is closing takes no store until its entry is made, so a store to its line opens the other register when that one is free, and only waits when it is not. The closing register is then the older, and its entry is made first, so the two entries of the line keep their order. A stream of stores to one line therefore runs at one a cycle across the 256-cycle bound below. Two streams of sequential stores from one core thus cost one macro write and one macro read per line. The 64 entries keep their line address and byte mask in flops.
+Each partition has two open line registers (256 data bits, a 32-bit byte mask and the line address) in front of the buffer macro. A store to a line held in a register merges into it. A store to a third line closes the older register into an entry. A register that is closing keeps taking stores to its line until the cycle of its grant, in which it is written into the macro. The bytes of a store placed in the cycle before the grant reach the register only at the end of the grant cycle, so the register is then written into the macro once more in the next cycle, and that cycle has no grant and no write issue. In the grant cycle a store to the line opens the register again for a new entry. The line's stores thus never wait for a flush, and a stream of stores to one or two lines runs at one a cycle across the 256-cycle bound below. Two streams of sequential stores from one core thus cost one macro write and one macro read per line. The 64 entries keep their line address and byte mask in flops.
 
 .. list-table::
    :header-rows: 1

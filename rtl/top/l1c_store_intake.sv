@@ -20,6 +20,7 @@ module l1c_store_intake
   output logic [31:0] flush_mask,
   output logic [255:0] flush_data,
   output logic flush_uncached,
+  output logic flush_late,
 
   input  logic store_release,
   output logic [1:0] flushed,
@@ -82,7 +83,6 @@ module l1c_store_intake
   logic [31:0] mask_step;
   logic [1:0] full_stay;
   logic [1:0] full_step;
-  logic [1:0] blocked;
   logic [1:0] free;
   logic [1:0] fills;
   logic [1:0] write_line;
@@ -201,12 +201,11 @@ module l1c_store_intake
 
 
   // placement of the head store
-  // a line register waiting for its flush grant takes no store, so a grant never loses one, but in the grant cycle itself it can be taken over for a new line
-  // a store whose line waits for its flush opens the other register when that is free, so a stream to one line keeps its pace at the age bound
-  // the waiting register is then the older one and is granted first, which keeps the two entries of the line in order
+  // a line register keeps taking stores to its line while it waits for its flush grant
+  // A store placed in the cycle before the grant is written into the macro a cycle late (flush_late). In the grant
+  // cycle itself the register is taken over for a new line, or reopened for the same one.
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      blocked[i] = flush_request[i];
       flushed[i] = flush_grant & (flush_source == 2'(i));
       free[i] = ~line_valid[i] | flushed[i];
     end
@@ -214,21 +213,13 @@ module l1c_store_intake
     allocate = 1'b0;
     evict = '0;
     if (head_valid && !head.uncached) begin
-      if (match[0] && !blocked[0]) begin
+      if (match[0] && !flushed[0]) begin
         write_line[0] = 1'b1;
-      end else if (match[1] && !blocked[1]) begin
+      end else if (match[1] && !flushed[1]) begin
         write_line[1] = 1'b1;
       end else if ((match & flushed) != '0) begin
         write_line = match & flushed;
         allocate = 1'b1;
-      end else if (match[0] || match[1]) begin
-        if (!match[0] && free[0]) begin
-          write_line[0] = 1'b1;
-          allocate = 1'b1;
-        end else if (!match[1] && free[1]) begin
-          write_line[1] = 1'b1;
-          allocate = 1'b1;
-        end
       end else if (free[0]) begin
         write_line[0] = 1'b1;
         allocate = 1'b1;
@@ -367,6 +358,9 @@ module l1c_store_intake
       end
     endcase
   end
+
+  // a store placed in the cycle before the grant reaches the register at the end of the grant cycle
+  assign flush_late = flush_grant & ~flush_source[1] & data_write[flush_source[0]];
 
   // credit return
   always_ff @(posedge clk) begin

@@ -64,6 +64,8 @@ module l1c_wcb
   logic [31:0] flush_mask [PARTS];
   logic [255:0] flush_data [PARTS];
   logic [PARTS-1:0] flush_uncached;
+  logic [PARTS-1:0] flush_late;
+  logic rewrite;
   logic [PARTS-1:0] store_release;
   logic [1:0] flushed [PARTS];
   logic [1:0] force_flush [PARTS];
@@ -190,6 +192,7 @@ module l1c_wcb
       .flush_mask(flush_mask[p]),
       .flush_data(flush_data[p]),
       .flush_uncached(flush_uncached[p]),
+      .flush_late(flush_late[p]),
       .store_release(store_release[p]),
       .flushed(flushed[p]),
       .force_flush(force_flush[p]),
@@ -211,7 +214,7 @@ module l1c_wcb
 
   // grant, one line register or uncacheable store a cycle
   // the grant is decided a cycle ahead and reaches the intakes from a register, because it feeds their placement logic
-  // a request is registered, so the register it names has taken no store in the cycle before its grant, when its last data is written
+  // a register that took a store in the cycle before its grant is written into the macro again a cycle later
   // a partition with an unanswered uncacheable store gets no grant, so nothing of its core passes that store
   // the fill level is registered, and with up to two grants still to count a level of 61 leaves room for the next
   always_ff @(posedge clk) begin
@@ -232,7 +235,8 @@ module l1c_wcb
   );
 
   // a waiting check holds the grants back, because allocations have the line compare first
-  assign grant_decide = grant_found & ~entries_full & ~check_stage;
+  assign rewrite = (flush_late != '0);
+  assign grant_decide = grant_found & ~entries_full & ~check_stage & ~rewrite;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -555,7 +559,7 @@ module l1c_wcb
   end
 
   // a hold set after the pick was made is looked up again here
-  assign issue_go = pick_valid & ~(read_stage1 & (issued_entry == pick_entry)) & ~held[pick_entry] & ~grant_decide & running & ~bist_active
+  assign issue_go = pick_valid & ~(read_stage1 & (issued_entry == pick_entry)) & ~held[pick_entry] & ~grant_decide & ~rewrite & running & ~bist_active
                   & (32'(write_level) + 32'(read_stage1) + 32'(read_stage2) < WRITE_DEPTH);
 
   always_ff @(posedge clk) begin
@@ -585,13 +589,16 @@ module l1c_wcb
       ram_ce <= 1'b0;
       ram_we <= 1'b0;
     end else begin
-      ram_ce <= grant_decide | issue_go;
-      ram_we <= grant_decide;
+      ram_ce <= grant_decide | issue_go | rewrite;
+      ram_we <= grant_decide | rewrite;
     end
   end
 
+  // a rewrite holds the grant's entry, and the owner and source still select its register
   always_ff @(posedge clk) begin
-    ram_addr <= grant_decide ? alloc_pointer[5:0] + 6'(grant_any) : pick_entry;
+    if (!rewrite) begin
+      ram_addr <= grant_decide ? alloc_pointer[5:0] + 6'(grant_any) : pick_entry;
+    end
   end
 
   assign fill_data = flush_data[grant_owner];
