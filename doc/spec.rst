@@ -185,7 +185,7 @@ Clocks and resets
      - 10 ns
      - AXI protocol engine, message link receiver, fabric halves of the crossing FIFOs
 
-The clocks are asynchronous. Crossing paths are bounded by a maximum delay of 0.952 ns. Each domain has its own reset port and a two-stage reset synchronizer behind a wrapper, and all logic behind it uses the synchronous reset, because ASAP7's scan flops have no asynchronous reset. Each reset is also synchronized into the other domain, and either reset clears both halves of every crossing FIFO, except the command FIFO, which only a core reset clears. Each domain's FIFO halves enter reset two cycles after its own logic, and a half held by the other domain's reset is released only once that domain's own half has been released and the release has been synchronized, so the other half's cleared pointers have crossed first. Two copies of a synchronizer serve logic far from the rest of its domain: ``axi_rready``, ``axi_bready`` and ``msg_ready`` are gated by a copy of the fabric reset synchronizer of their own, and the write request FIFO's core half takes its own copy of the core FIFO hold. Their flops carry ``keep``, so synthesis does not merge them with the originals.
+The clocks are asynchronous. Crossing paths are bounded by a maximum delay of 0.952 ns. Each domain has its own reset port and a two-stage reset synchronizer behind a wrapper, and all logic behind it uses the synchronous reset, because ASAP7's scan flops have no asynchronous reset. Each reset is also synchronized into the other domain, and either reset clears both halves of every crossing FIFO, except the command FIFO, which only a core reset clears. Each domain's FIFO halves enter reset two cycles after its own logic, and a half held by the other domain's reset is released only once that domain's own half has been released and the release has been synchronized, so the other half's cleared pointers have crossed first. Each reset pin enters exactly one first stage in each domain of the top, so no two parts of a domain can take a fall of the pin at different edges. ``axi_rready``, ``axi_bready`` and ``msg_ready`` are gated by the fabric domain's synchronized reset, which also clears the AXI master and the message parser. The write request FIFO's core half takes a copy of the core FIFO hold, placed beside it. The copy samples the core domain's synchronized reset, a register of the same domain, so it cannot disagree with the FIFO hold. Its flops carry ``keep``, so synthesis does not merge them with the original. Each partition has its own synchronizer on ``rst_core_n``, which gates its core ports and clears all of its logic.
 
 .. list-table::
    :header-rows: 1

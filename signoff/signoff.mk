@@ -28,7 +28,7 @@ signoff-top:
 
 signoff-scripts: signoff-scan signoff-scan-refuses signoff-xcheck signoff-xcheck-refuses \
 	signoff-bist signoff-bist-refuses signoff-flat signoff-flat-refuses signoff-targets signoff-targets-refuses \
-	grid-doc-refuses signoff-drop signoff-drop-refuses
+	grid-doc-refuses signoff-drop signoff-drop-refuses check-resets check-resets-refuses
 
 # every simulation and layout session already takes SIGNOFF_THREADS, so they run one at a time
 .NOTPARALLEL: signoff-scripts signoff-scan signoff-scan-refuses signoff-xcheck signoff-xcheck-refuses \
@@ -292,3 +292,38 @@ signoff-targets: $(VERIF_DIR)/targets/summary.txt
 signoff-targets-refuses: $(VERIF_DIR)/targets/bad/refused
 
 include signoff/drop.mk
+
+# one first stage for each asynchronous reset pin and clock domain, in each level's synthesized netlist
+RESET_CHECK := signoff/scripts/reset_stages.tcl
+RESET_LIBS := $(SLOW_LIBS) $(TOP_MACRO_LIBS) $(PART_MACRO_LIBS) $(PART_DIR)/l1c_part_slow.lib
+reset_stage_run = LIBS="$(RESET_LIBS)" NETLIST=$(1) DESIGN=$(2) RESET_PINS="$(3)" CLOCKS="$(4)" BLOCKS="l1c_part" \
+	$(SIGNOFF_LAYOUT_RUN) $(RESET_CHECK)
+
+$(VERIF_DIR)/resets/l1c_part.log: $(PART_DIR)/1_synth.v $(RESET_CHECK)
+	@mkdir -p $(@D)
+	$(call reset_stage_run,$<,l1c_part,rst_core_n,clk_core) > $@.new 2>&1; grep '^RESET' $@.new; mv $@.new $@
+	grep -qx 'RESET PASS' $@
+
+$(VERIF_DIR)/resets/l1c_top.log: $(TOP_DIR)/1_synth.v $(PART_DIR)/l1c_part_slow.lib $(RESET_CHECK)
+	@mkdir -p $(@D)
+	$(call reset_stage_run,$<,l1c_top,rst_core_n rst_fabric_n,clk_core clk_fabric) > $@.new 2>&1; grep '^RESET' $@.new; mv $@.new $@
+	grep -qx 'RESET PASS' $@
+
+# the same run must refuse a top netlist in which the fabric reset's first stage has a twin
+$(VERIF_DIR)/resets/bad/l1c_top.v: $(TOP_DIR)/1_synth.v
+	@mkdir -p $(@D)
+	awk '/^  DFFHQNx[0-9]_ASAP7_75t_[A-Z]+ \\u_fabric_reset\.reset_stage1\$$_DFF_P_  \(/ { copy = 1; twin = "" } \
+		copy { line = $$0; sub(/reset_stage1\$$_DFF_P_ /, "reset_stage1_twin ", line); sub(/\.QN\([^)]*\)/, ".QN()", line); twin = twin line "\n" } \
+		{ print } copy && /\);/ { copy = 0; printf "%s", twin; done = 1 } END { exit !done }' $< > $@
+
+$(VERIF_DIR)/resets/bad/refused: $(VERIF_DIR)/resets/bad/l1c_top.v $(PART_DIR)/l1c_part_slow.lib $(RESET_CHECK)
+	$(call reset_stage_run,$<,l1c_top,rst_core_n rst_fabric_n,clk_core clk_fabric) > $(@D)/l1c_top.log 2>&1; \
+	grep '^RESET' $(@D)/l1c_top.log | sed 's/^/twin first stage: /'
+	grep -qx 'RESET FAIL' $(@D)/l1c_top.log
+	grep -q '^RESET rst_fabric_n clk_fabric 2 first stages' $(@D)/l1c_top.log
+	touch $@
+
+.PHONY: check-resets check-resets-refuses
+check-resets: $(VERIF_DIR)/resets/l1c_part.log $(VERIF_DIR)/resets/l1c_top.log
+check-resets-refuses: $(VERIF_DIR)/resets/bad/refused
+CI_TARGETS += check-resets check-resets-refuses

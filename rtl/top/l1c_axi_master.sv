@@ -6,7 +6,6 @@ module l1c_axi_master
 ) (
   input  logic clk,
   input  logic rst_n,
-  input  logic ready_rst_n,
   input  logic core_running,
 
   input  logic read_request_valid,
@@ -136,9 +135,9 @@ module l1c_axi_master
     end
   end
 
-  // a copy of the synchronized reset closes both channels in the cycle before the reset clears the master
-  assign axi_rready = response_ready & ready_rst_n;
-  assign axi_bready = response_ready & ready_rst_n;
+  // the synchronized reset closes both channels in the cycle before it clears the master
+  assign axi_rready = response_ready & rst_n;
+  assign axi_bready = response_ready & rst_n;
 
   always_ff @(posedge clk) begin
     r_id_q <= axi_rid[2:0];

@@ -3,7 +3,6 @@ module l1c_msg_rx
 (
   input  logic clk,
   input  logic rst_n,
-  input  logic ready_rst_n,
   input  logic core_running,
 
   input  logic msg_valid,
@@ -179,8 +178,8 @@ module l1c_msg_rx
     end
   end
 
-  // a copy of the synchronized reset closes the port in the cycle before the reset clears the parser
-  assign msg_ready = ready_q & ready_rst_n;
+  // the synchronized reset closes the port in the cycle before it clears the parser
+  assign msg_ready = ready_q & rst_n;
 
   l1c_sync u_seed_sync (
     .clk(clk),

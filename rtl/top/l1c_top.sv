@@ -142,7 +142,6 @@ module l1c_top
   logic fabric_hold_in_core;
   logic fabric_up_in_core;
   logic fabric_fifo_rst_n;
-  logic fabric_ready_rst_n;
   logic core_write_hold_n;
   logic core_write_fifo_rst_n;
 
@@ -202,15 +201,8 @@ module l1c_top
   assign core_fifo_rst_n = core_fifo_hold_n & fabric_up_in_core;
   assign fabric_fifo_rst_n = fabric_fifo_hold_n & core_up_in_fabric;
 
-  // copies of a reset for logic far from the rest of its domain
-  // The ready outputs take their own copy of the fabric reset beside the ports, and the write request FIFO's
-  // write half its own copy of the core FIFO hold, so neither path runs through a domain's reset tree.
-  l1c_reset_sync u_fabric_reset_ready (
-    .clk(clk_fabric),
-    .rst_async_n(rst_fabric_n),
-    .rst_sync_n(fabric_ready_rst_n)
-  );
-
+  // copy of the core FIFO hold for the write request FIFO's write half, placed beside that half
+  // It samples core_rst_n, a register of its own domain, so it cannot disagree with u_core_fifo_hold.
   l1c_reset_sync u_core_write_hold (
     .clk(clk_core),
     .rst_async_n(core_rst_n),
@@ -433,7 +425,6 @@ module l1c_top
   l1c_msg_rx u_msg_rx (
     .clk(clk_fabric),
     .rst_n(fabric_rst_n),
-    .ready_rst_n(fabric_ready_rst_n),
     .core_running(core_up_in_fabric),
     .msg_valid(msg_valid),
     .msg_ready(msg_ready),
@@ -794,7 +785,6 @@ module l1c_top
   ) u_axi_master (
     .clk(clk_fabric),
     .rst_n(fabric_rst_n),
-    .ready_rst_n(fabric_ready_rst_n),
     .core_running(core_up_in_fabric),
     .read_request_valid(read_request_valid),
     .read_request_ready(read_request_ready),
