@@ -1638,7 +1638,7 @@ module l1c_tb;
     int one_word;
     int two_lines;
     bit [31:0] address [PARTS];
-    watchdog_cycles = 30000;
+    watchdog_cycles = 36000;
     start_up();
     warm_caches(8);
 
@@ -1718,6 +1718,10 @@ module l1c_tb;
     $display("FIGURE store_two_lines_miss_per_kcycle %0d", two_lines);
     load(0, address[0]);
     load(0, address[0] + 32'h7F8);
+    drain_and_check();
+
+    // last store before the flush grant
+    store_before_grant(248, 272);
     drain_and_check();
   endtask
 
@@ -1863,6 +1867,62 @@ module l1c_tb;
                                late, taken, core, words, BOUND, first_late, accepted[core][first_late], written[core][first_late]));
       end
     end
+  endtask
+
+  // Core 0 stores count whole words to a fresh line, one a cycle and cycling over words 0 to 2, for each
+  // count from first to last. Word 3 is left alone, because a full mask would flush the register long
+  // before the 256-cycle bound. The bound's grant falls in a fixed cycle, so one count places the last
+  // store in the cycle before it. The line is never stored to again, which leaves a store missing from
+  // the flushed entry visible in memory.
+  task automatic store_before_grant(int first, int last);
+    bit [31:0] line;
+    bit [63:0] expected [3];
+    bit [63:0] held;
+    longint base;
+    longint stop;
+    int run;
+    int stalled;
+    int newest;
+    int source;
+
+    for (int count = first; count <= last; count++) begin
+      run = count - first;
+      line = store_address(0, 600 + run);
+      base = accepted_count[1];
+      for (int index = 0; index < count; index++) begin
+        expected[index % 3] = pattern(0, 100000 + 1000 * run + index);
+        store(0, line + 32'(index % 3) * 8, expected[index % 3]);
+      end
+
+      // ready through the stream
+      stalled = 0;
+      stop = core_cycle + 2 * count;
+      while (accepted_count[1] - base < count && core_cycle < stop) begin
+        @(negedge clk_core);
+        if (req_valid[1] === 1'b1 && req_ready[1] !== 1'b1) begin
+          stalled++;
+        end
+      end
+      if (stalled > 0) begin
+        report_error($sformatf("core 0 ls_req_ready low in %0d cycles of a stream of %0d stores to line %h",
+                               stalled, count, line));
+      end
+      wait_drained();
+
+      // newest store of each word
+      for (int word = 0; word < 3 && word < count; word++) begin
+        held = memory_read(line[31:3] + 29'(word));
+        if (held != expected[word]) begin
+          newest = count - 1 - (count - 1 - word) % 3;
+          source = int'(held[55:32]) - 100000 - 1000 * run;
+          report_error($sformatf("stream of %0d stores to line %h lost its store %0d: word %0d holds %h (%s), expected %h",
+                                 count, line, newest, word, held,
+                                 source >= 0 && source < count ? $sformatf("store %0d", source) : "no store of the stream",
+                                 expected[word]));
+        end
+      end
+    end
+    $display("FIGURE store_before_grant_runs %0d", last - first + 1);
   endtask
 
   task automatic test_memory_order();
