@@ -52,6 +52,11 @@ set_input_delay -clock clk_fabric -min 0 [get_ports rst_fabric_n]
 # so they get a path bound of one core period, counted without clock latency, and no hold check
 set_max_delay 952 -ignore_clock_latency -from [get_ports {rst_core_n rst_fabric_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n}]
+# The partition view's setup check on rst_core_n subtracts the partition's clock latency less its own path (about
+# 265 ps at SS), which a bound without clock latency does not grant. The reset is therefore bounded at each partition
+# pin by the period less the partition's own share of 120 ps and less that credit, so it meets the bound flat as well.
+set partition_resets [get_pins -of_objects [get_cells -filter "ref_name == l1c_part" *] -filter "name == rst_core_n"]
+set_max_delay 567 -ignore_clock_latency -from [get_ports rst_core_n] -to $partition_resets
 
 # core ports
 set core_inputs [get_ports -filter "direction == input" {core*}]
