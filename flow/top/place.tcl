@@ -22,7 +22,7 @@ set placement_options {-timing_driven -routability_driven -density 0.45 -pad_lef
 global_placement {*}$placement_options
 set scan_chains {clk_core {32 33 34} clk_fabric {35}}
 source flow/scan_stitch.tcl
-global_placement -incremental {*}$placement_options
+global_placement -incremental {*}[lsearch -all -inline -not -exact $placement_options -timing_driven]
 
 # electrical repair
 estimate_parasitics -placement
