@@ -295,8 +295,9 @@ include signoff/drop.mk
 
 # one first stage for each asynchronous reset pin and clock domain, in each level's synthesized netlist
 RESET_CHECK := signoff/scripts/reset_stages.tcl
-RESET_LIBS := $(SLOW_LIBS) $(TOP_MACRO_LIBS) $(PART_MACRO_LIBS) $(PART_DIR)/l1c_part_slow.lib
-reset_stage_run = LIBS="$(RESET_LIBS)" NETLIST=$(1) DESIGN=$(2) RESET_PINS="$(3)" CLOCKS="$(4)" BLOCKS="l1c_part" \
+RESET_LIBS_l1c_part := $(SLOW_LIBS) $(PART_MACRO_LIBS)
+RESET_LIBS_l1c_top := $(SLOW_LIBS) $(TOP_MACRO_LIBS) $(PART_DIR)/l1c_part_slow.lib
+reset_stage_run = LIBS="$(RESET_LIBS_$(2))" NETLIST=$(1) DESIGN=$(2) RESET_PINS="$(3)" CLOCKS="$(4)" BLOCKS="l1c_part" \
 	$(SIGNOFF_LAYOUT_RUN) $(RESET_CHECK)
 
 $(VERIF_DIR)/resets/l1c_part.log: $(PART_DIR)/1_synth.v $(RESET_CHECK)
