@@ -324,7 +324,7 @@ Some of the band's registers are held in placement regions, made after the scan 
 
 The selects beside each memory let the engine reach it over a few wide nets rather than over a wire for each of its 256 data bits. The regions only guide placement, and the last stage drops them, because a drop point and a select region or a pair's region overlap and sign-off's placement check would count a member of one lying in the other as misplaced. The store intakes' queues are left to the placer: held under their partitions they crowded the band there and made timing worse, although placed freely a queue can stand far from its partition. The registers of the store links and miss channels (``g_link_drop``) are left to the placer too. Held under their partitions, they drew the west intake queue out over 640 um (run T19); held midway between a partition's pins and the write-combining buffer's memory, they disturbed the band's placement (runs T22, T23 and T26). Left free, partition 0's store link registers stand beside its intake queue, and the wire from its pins is the longest path of the top (run T25).
 
-Each core port pin of the top stands straight above the partition pin that it feeds, on the same layer, and each partition scan chain pin straight below its partition pin. Every core port has one BUFx2 straight below its pin, in five rows of placement sites between the partitions and the north edge. The fabric, message link, error, test, clock and reset pins are on the south edge within the 200 um span at the die's centre, on M5. The band is placed at a density of 0.45 with a site of padding on each side of every cell, to keep global routing out of overflow under the three horizontal signal layers.
+Each core port pin of the top stands straight above the partition pin that it feeds, on the same layer, and each partition scan chain pin straight below its partition pin. Every core port has one BUFx2 straight below its pin, in five rows of placement sites between the partitions and the north edge. The fabric, message link, error, test, clock and reset pins are on the south edge within the 200 um span at the die's centre, on M5. The band is placed at a density of 0.45 with a site of padding on each side of every cell, to keep global routing out of overflow under the three horizontal signal layers. The first global placement is timing-driven. The incremental one after scan stitching is not, because with timing weights it spread the band and left the placement about 670 ps worse on the RTL of release 1.5 (runs T53 and T54).
 
 Signals are routed on M2 to M6 in the partitions and on M2 to M7 at the top, and M8 and M9 carry only power. The floorplan check in CI holds each placed level to its utilization, keep-outs, pin sides, macro orientation, way columns, channels, outline, routing layers, SLVT share and scan chains.
 
@@ -351,7 +351,7 @@ The four partition clock pins hang from a balanced spine of their own, laid out 
 
 A chain of buffers at the root of the band's tree aligns the band with the partitions. The script adds one BUFx4f at a time between the clock port and the band's tree, and after each it estimates the mean clock arrival at the band's registers and at the partitions' core port registers, which is the arrival at a partition pin plus the mean from the partition's slow view. It stops once the partitions are at least 8 ps ahead of the band at the slow corner in this estimate. On extracted wires the band's tree comes out faster than estimated and the spine a little slower, which put the partitions' port registers 37 to 42 ps later against the band than the estimate (runs T18 and T20); the stopping point allows for half of that. In the delivered layout (T36) the difference is 80.5 ps, which leaves the partitions' core port registers 56.7 ps behind the band's mean at SS and 35.6 ps at FF on extracted wires (late arrivals). Three more stages (run T39) moved the setup misses from the core outputs to the core inputs without closing either. Aligned to the estimate, the core inputs missed hold at FF; aligned 40 ps further on, the core outputs took hold buffers and missed setup by 61 ps (run T24). Stopping one stage early instead (run T9) left the core inputs more hold to pad at the fast corner, and one then missed setup behind five hold buffers. A laid-out binary trunk along the band was tried first (run T1). It split at the die's centre, where most of the band's logic lies, so paths across the centre shared only the root, and the derates of about 650 ps of unshared clock path left the write-combining buffer's control 193 ps short.
 
-Partition 0's store link registers (``g_link_drop[0].store_*``) take their clock through three more buffers on each of their leaf nets, about 70 ps at SS. Their inputs come over the longest wire of the top from partition 0's pins. Without the skew, and placed beside partition 0's intake queue near the east memory, their inputs missed setup by 61.7 ps with 186.7 ps to spare at their outputs (run T25). They are now held in a region midway between partition 0's store pins and the east memory. In T48 they stand at its east edge, about 450 um from the pins and 150 um from the queue, and the skew stays.
+Partition 0's store link registers (``g_link_drop[0].store_*``) take their clock through three more buffers on each of their leaf nets, about 70 ps at SS. Their inputs come over the longest wire of the top from partition 0's pins. Without the skew, and placed beside partition 0's intake queue near the east memory, their inputs missed setup by 61.7 ps with 186.7 ps to spare at their outputs (run T25). They are now held in a region midway between partition 0's store pins and the east memory. The skew stays.
 
 The buffer memories' clock pins are taken off the tree and each gets a buffer of its own, of the same cell as the nearest register's leaf buffer and fed from its input, beside it. Hung on the leaf itself, a memory slowed that leaf's edges to 71 ps at the typical corner.
 

@@ -41,7 +41,7 @@ A run is chosen with ``+test=NAME`` and ``+seed=N`` (1 unless given). The first 
    * - ``miss_order``
      - hits behind misses on every port, eight victim-age patterns in every cache, and the order of reads held at the AXI port
    * - ``store_stream``
-     - store-hit streams with loads, two interleaved store-miss streams and their intake rate, one-word streams across the 256-cycle line-register bound
+     - store-hit streams with loads, two interleaved store-miss streams and their intake rate, one-word and two-line streams across the 256-cycle line-register bound, and short runs that end at a flush grant
    * - ``memory_order``
      - store then load, fetch miss after a store, misses behind a busy buffer and another core's line register, the 256-cycle line-register timeout, uncacheable order, a line register that takes a store every 100 cycles
    * - ``locks``
@@ -107,12 +107,18 @@ A four-cycle reset holds its pin low over exactly four rising edges of its own c
    * - ``store_stream``
      - all four cores store at once, each to one word of its own uncached line, 1,100 times with random non-zero ``wstrb``
      - the same for every core
+   * - ``store_stream``
+     - core 0 makes 2,200 whole-word stores at one a cycle, every sixteenth to 0x3A000808 and the rest to 0x3A000010, first with both lines cached and then on two lines never loaded (0x20004010 and 0x20004808)
+     - ``ls_req_ready`` stays high, and each store's word, or a later store's to that word, is in memory within 320 cycles of its acceptance
+   * - ``store_stream``
+     - 25 runs of 248 to 272 whole-word stores at one a cycle, each to a fresh line of core 0 over words 0 to 2, so that the 256-cycle bound and not a full line closes the register
+     - ``ls_req_ready`` stays high, and after each run the last store to each word is in memory
 
 The 320-cycle limit of the one-word streams is the line register's 256 cycles and 64 for the intake queue, the entry, the crossing, the write beats and the memory's response. Over seeds 1 to 8 the longest time seen was 297 cycles.
 
 A line write answered just before a fabric reset may be written again, because its response can be lost with the reset, so only writes answered at least 40 cycles before it are counted.
 
-These phases have known gaps. The four-cycle core resets of ``core_reset`` also pass on RTL whose crossing FIFOs release out of order, because the AXI master's issue gate hides a stale word in that direction. The check that no answered line write is issued again, and the check that no line is read while a write of it is in flight, did not fire on such RTL either, which failed these phases through stale read data instead. ``msg_ready`` is required low during a core reset only from the sixth ``clk_fabric`` edge after the fall, not from the fourth that "Interface and behaviour" gives. At a fabric reset the model sets its lock enable and rekey interval to 0, where the values in force are kept, so a phase that took locks after a fabric reset under a nonzero enable would expect the wrong status. No phase does so today. The one-word streams count a store as written when its merged word, or a later one, is in memory, from its acceptance to the write response, so a line register that closed up to about 20 cycles past its 256 would still pass. They run at the rated clocks with the AXI slave's default delays and never fill the write-combining buffer, and ready is checked only in cycles with a store presented.
+These phases have known gaps. The four-cycle core resets of ``core_reset`` also pass on RTL whose crossing FIFOs release out of order, because the AXI master's issue gate hides a stale word in that direction. The check that no answered line write is issued again, and the check that no line is read while a write of it is in flight, did not fire on such RTL either, which failed these phases through stale read data instead. ``msg_ready`` is required low during a core reset only from the sixth ``clk_fabric`` edge after the fall, not from the fourth that "Interface and behaviour" gives. At a fabric reset the model sets its lock enable and rekey interval to 0, where the values in force are kept, so a phase that took locks after a fabric reset under a nonzero enable would expect the wrong status. No phase does so today. The one-word streams count a store as written when its merged word, or a later one, is in memory, from its acceptance to the write response, so a line register that closed up to about 20 cycles past its 256 would still pass. They run at the rated clocks with the AXI slave's default delays and never fill the write-combining buffer, and ready is checked only in cycles with a store presented. The two-line streams count stores in the same way, so a store that a flush loses is caught only when no later store covers its bytes. The runs of 248 to 272 stores are there for that case. Exactly one run length places the last store in the cycle before the flush grant (258 today), and the window leaves about ten stores on either side of it, so a change of the grant's timing by more than that would pass unseen. Those runs cover only the register that opens first on core 0 with nothing else running, and not a full-line flush or a second write that meets another partition's grant.
 
 Figures
 -------
@@ -143,6 +149,12 @@ The bench prints these figures with ``FIGURE``. The throughput figures are taken
    * - ``store_hits_one_word_per_kcycle``
      - ``store_stream``
      - store hits to one word accepted per 1,000 cycles on core 0, over 1,100 stores
+   * - ``store_two_lines_hit_per_kcycle``, ``store_two_lines_miss_per_kcycle``
+     - ``store_stream``
+     - whole-word stores to two lines accepted per 1,000 cycles on core 0, over 2,200 stores
+   * - ``store_before_grant_runs``
+     - ``store_stream``
+     - the number of short runs that end at the flush grant
 
 Mutants that no test kills
 --------------------------
