@@ -1,10 +1,13 @@
 name,figure,value
 l1c_part,bench_hit_accesses_per_kcycle,8000
 l1c_part,bench_hit_latency_cycles,4
+l1c_part,bench_store_before_grant_runs,25
 l1c_part,bench_store_hits_merging_per_kcycle,1000
 l1c_part,bench_store_hits_one_word_per_kcycle,1000
 l1c_part,bench_store_hits_partial_per_kcycle,512
 l1c_part,bench_store_hits_sequential_per_kcycle,1000
+l1c_part,bench_store_two_lines_hit_per_kcycle,1000
+l1c_part,bench_store_two_lines_miss_per_kcycle,1000
 l1c_part,bench_wcb_store_intake_per_kcycle,1000
 l1c_part,bench_workload_window_end_ns,3049
 l1c_part,bench_workload_window_start_ns,1145
@@ -24,24 +27,27 @@ l1c_part,timed_endpoints,32844
 l1c_part,wire_length_um,645130
 l1c_top,bench_hit_accesses_per_kcycle,8000
 l1c_top,bench_hit_latency_cycles,4
+l1c_top,bench_store_before_grant_runs,25
 l1c_top,bench_store_hits_merging_per_kcycle,1000
 l1c_top,bench_store_hits_one_word_per_kcycle,1000
 l1c_top,bench_store_hits_partial_per_kcycle,512
 l1c_top,bench_store_hits_sequential_per_kcycle,1000
+l1c_top,bench_store_two_lines_hit_per_kcycle,1000
+l1c_top,bench_store_two_lines_miss_per_kcycle,1000
 l1c_top,bench_wcb_store_intake_per_kcycle,1000
 l1c_top,bench_workload_window_end_ns,3049
 l1c_top,bench_workload_window_start_ns,1145
 l1c_top,bench_workload_write_beats_per_kcycle,656
-l1c_top,cell_area_um2,17466.8
+l1c_top,cell_area_um2,17287.3
 l1c_top,core_area_um2,187234
 l1c_top,die_area_um2,189905
-l1c_top,excepted_endpoints,3688
-l1c_top,exceptions,16
-l1c_top,hold_slack_ns,0.005552
-l1c_top,max_delays_ns,0.952
+l1c_top,excepted_endpoints,3692
+l1c_top,exceptions,18
+l1c_top,hold_slack_ns,-0.001563
+l1c_top,max_delays_ns,1.519
 l1c_top,period_ns,0.952
-l1c_top,power_mw,464.317
-l1c_top,setup_slack_ns,-0.007841
-l1c_top,synth_cells,76408
-l1c_top,timed_endpoints,91500
-l1c_top,wire_length_um,1.81822e+06
+l1c_top,power_mw,463.856
+l1c_top,setup_slack_ns,-0.129447
+l1c_top,synth_cells,76337
+l1c_top,timed_endpoints,91492
+l1c_top,wire_length_um,1.77757e+06
