@@ -148,6 +148,6 @@ R8's partition run ends in SIGNOFF PASS with the figures of R7 (N38 is unchanged
    FLAT func fast hold wns_ns -0.0044 tns_ns -0.1205 failing 68 partition_wns_ns -0.0044
    FLAT shift slow setup wns_ns 0.1485 tns_ns 0.0000 failing 0 partition_wns_ns 0.1652
 
-The top's own drop run, the reset check and ``make handoff`` had not finished when this record was written.
+The own drop run at the specification's power passes at the top with 0.964% on VDD and 1.077% on VSS (R7: 0.746% and 0.846%), the reset check passes and refuses its twin, and ``make handoff`` wrote every view and passed its same-views check. R8 took 2 h 18 min.
 
 What failed or went unchecked: the top misses setup, hold and the slew limit by more than in R7, and T54 is the only layout of the mended RTL taken past global routing apart from T50. The placement's sensitivity to small netlist changes was not traced to a cause in the placer.
