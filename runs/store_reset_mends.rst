@@ -150,4 +150,4 @@ R8's partition run ends in SIGNOFF PASS with the figures of R7 (N38 is unchanged
 
 The own drop run at the specification's power passes at the top with 0.964% on VDD and 1.077% on VSS (R7: 0.746% and 0.846%), the reset check passes and refuses its twin, and ``make handoff`` wrote every view and passed its same-views check. R8 took 2 h 18 min.
 
-What failed or went unchecked: the top misses setup, hold and the slew limit by more than in R7, and T54 is the only layout of the mended RTL taken past global routing apart from T50. The placement's sensitivity to small netlist changes was not traced to a cause in the placer.
+What failed or went unchecked: the drop maps and tables of ``runs/ir_peak_power.rst`` were not made again on R8. The top misses setup, hold and the slew limit by more than in R7, flat hold by more than in R7 (-4.4 ps on 68 endpoints against -0.2 ps on 2), and T54 is the only layout of the mended RTL taken past global routing apart from T50. The placement's sensitivity to small netlist changes was not traced to a cause in the placer.
