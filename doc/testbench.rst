@@ -20,6 +20,8 @@ Structure
    * - ``model/l1c_ref_pkg.sv``
      - the reference model: keyed index, LFSR key generator, tags, locks, ages and victim choice of every cache, and the memory as the cores see it
 
+The request opcodes, response status codes and message packet types are typed into ``l1c_ref_pkg`` from the port tables of "Interface and behaviour", under the names ``REQUEST_``, ``RESPONSE_`` and ``PACKET_``. The model and the bench import only sizes from the design's package ``l1c_pkg``, each by name, so a bench file that uses one of the design's codes does not compile.
+
 Every accepted request is given its expected data, status and latency by the model when it is accepted. Responses are checked in request order, and a hit that no older request of its port delays must be answered in exactly 4 cycles. A line read on AXI must be one the model predicts, and a predicted miss must be read. Each run ends by draining the write-combining buffer and comparing memory with the model.
 
 Every ready output of a domain must be low at each rising edge of its clock from the third after its reset pin falls to the second after the pin rises. For ``rst_core_n`` these are the core ports' ``req_ready``, and for ``rst_fabric_n`` they are ``axi_rready``, ``axi_bready`` and ``msg_ready``. The first reset of a run that breaks this is reported in full, and the others are counted in one error at the end of the run. The AXI slave counts every transfer accepted while ``rst_core_n`` is low as issued before that core reset. A run stops at 20 errors, or at the number given with ``+error_limit=N``.
@@ -155,6 +157,50 @@ The bench prints these figures with ``FIGURE``. The throughput figures are taken
    * - ``store_before_grant_runs``
      - ``store_stream``
      - the number of short runs that end at the flush grant
+
+Encoding faults
+---------------
+
+Each change below was made alone to ``l1c_pkg`` in a copy of the RTL, which was built and put through all twelve runs with ``+seed=1``. The runs not named passed. The first error is that of the first run named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change in ``l1c_pkg``
+     - runs that fail
+     - first error
+   * - ``STATUS_LOCK_REFUSED`` 2 to 3
+     - ``locks``
+     - ``port 1 op 2 addr 43252880 accepted at 12031: expected 0000000000000000/2 (mask ffffffffffffffff), seen 0000000000000000/3``
+   * - ``STATUS_BUS_ERROR`` 1 to 2
+     - ``fabric_reset``, ``bus_errors``
+     - ``port 1 op 0 addr 80000028 accepted at 748: expected 0000000000000000/1 (mask ffffffffffffffff), seen 0000000000000000/2``
+   * - ``STATUS_LOCK_IGNORED`` 3 to 2
+     - ``locks``, ``fabric_reset``, ``message_link``, ``uncached``
+     - ``port 5 op 2 addr 10200000 accepted at 748: expected 0000000000000000/3 (mask ffffffffffffffff), seen 0000000000000000/2``
+   * - ``OP_LOCK`` 2 to 3 and ``OP_UNLOCK`` 3 to 2
+     - ``miss_order``, ``locks``, ``bus_errors``, ``random``
+     - ``port 3 op 0 addr 47de1820: hit answered after 22 cycles, not 4``
+   * - ``OP_READ`` 0 to 1 and ``OP_STORE`` 1 to 0
+     - all twelve
+     - ``port 1 op 0 addr 10000000 accepted at 450: expected 4eed000011234567/0 (mask ffffffffffffffff), seen 0000000000000000/0``
+   * - ``MSG_SEED`` 0x01 to 0x07
+     - all twelve
+     - ``msg_seed_req still high after the seed``
+   * - ``MSG_INTERVAL`` 0x02 to 0x06
+     - ``message_link``
+     - ``1 predicted misses were never read on AXI (they hit)``
+   * - ``MSG_LOCK_ENABLE`` 0x03 to 0x04
+     - ``miss_order``, ``locks``, ``bus_errors``, ``message_link``, ``random``
+     - ``port 3 op 3 addr 47de1820 accepted at 15573: expected 0000000000000000/0 (mask ffffffffffffffff), seen 0000000000000000/3``
+   * - ``MSG_INVALIDATE`` 0x04 to 0x06
+     - ``locks``, ``core_reset``, ``message_link``, ``random``
+     - ``msg_ready high in the cycle after an invalidate packet``
+   * - ``MSG_CLEAR_ERRORS`` 0x05 to 0x06
+     - ``fabric_reset``, ``bus_errors``
+     - ``err_flags 00100000 not cleared by the clear packet 00100000``
+
+A refused lock is reached only in ``locks``, which fills a candidate set on purpose, and ``random`` passed with the wrong refused code. A wrong interval code is seen only in ``message_link``, through partition 0's keys after its periodic rekey, where a predicted miss hits. The reset X-check still takes the seed packet's type from ``l1c_pkg``. It drives that code and compares no output with it, and it was not run on these faults. A reference that names the package (``l1c_pkg::OP_LOCK``) would still compile in the bench, and no check looks for one. Packets of unused types are sent only with lengths that a known type would also ignore, and every fault was run with one seed.
 
 Mutants that no test kills
 --------------------------

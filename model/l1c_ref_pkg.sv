@@ -1,6 +1,37 @@
 package l1c_ref_pkg;
 
-  import l1c_pkg::*;
+  import l1c_pkg::WAYS;
+  import l1c_pkg::SETS;
+  import l1c_pkg::SET_BITS;
+  import l1c_pkg::WORDS;
+  import l1c_pkg::LINE_BITS;
+  import l1c_pkg::ROUNDS;
+  import l1c_pkg::STATE_BITS;
+  import l1c_pkg::KEY_BITS;
+  import l1c_pkg::KEYS;
+  import l1c_pkg::PARTS;
+
+  // port codes are typed in rather than imported, because a wrong code in the design
+  // package would otherwise reach the model and the bench as well
+
+  // request opcodes
+  localparam bit [1:0] REQUEST_READ = 2'd0;
+  localparam bit [1:0] REQUEST_STORE = 2'd1;
+  localparam bit [1:0] REQUEST_LOCK = 2'd2;
+  localparam bit [1:0] REQUEST_UNLOCK = 2'd3;
+
+  // response status
+  localparam bit [1:0] RESPONSE_OK = 2'd0;
+  localparam bit [1:0] RESPONSE_BUS_ERROR = 2'd1;
+  localparam bit [1:0] RESPONSE_LOCK_REFUSED = 2'd2;
+  localparam bit [1:0] RESPONSE_LOCK_IGNORED = 2'd3;
+
+  // message packet types
+  localparam bit [7:0] PACKET_SEED = 8'h01;
+  localparam bit [7:0] PACKET_INTERVAL = 8'h02;
+  localparam bit [7:0] PACKET_LOCK_ENABLE = 8'h03;
+  localparam bit [7:0] PACKET_INVALIDATE = 8'h04;
+  localparam bit [7:0] PACKET_CLEAR_ERRORS = 8'h05;
 
   typedef bit [LINE_BITS-1:0] line_t;
   typedef bit [KEY_BITS-1:0] key_t;
@@ -275,7 +306,7 @@ package l1c_ref_pkg;
       outcome.fill = 1'b1;
       age_candidates();
       if (refill_error) begin
-        outcome.status = STATUS_BUS_ERROR;
+        outcome.status = RESPONSE_BUS_ERROR;
         return outcome;
       end
       way = choose_victim(WAYS);
@@ -331,7 +362,7 @@ package l1c_ref_pkg;
       end
       if (lock_slots_full()) begin
         outcome.hit = way >= 0;
-        outcome.status = STATUS_LOCK_REFUSED;
+        outcome.status = RESPONSE_LOCK_REFUSED;
         return outcome;
       end
       age_candidates();
@@ -355,7 +386,7 @@ package l1c_ref_pkg;
       end
       outcome.fill = 1'b1;
       if (refill_error) begin
-        outcome.status = STATUS_BUS_ERROR;
+        outcome.status = RESPONSE_BUS_ERROR;
         return outcome;
       end
       fill(target, line, memory, 1'b1);

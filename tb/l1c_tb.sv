@@ -2,7 +2,14 @@
 
 module l1c_tb;
 
-  import l1c_pkg::*;
+  import l1c_pkg::WAYS;
+  import l1c_pkg::WORDS;
+  import l1c_pkg::PARTS;
+  import l1c_pkg::STORE_CREDITS;
+  import l1c_pkg::PART_SCAN_CHAINS;
+  import l1c_pkg::TOP_SCAN_CHAINS;
+  import l1c_pkg::AXI_ID_BITS;
+  import l1c_pkg::AXI_DATA_BITS;
   import l1c_ref_pkg::*;
   import l1c_tb_pkg::*;
 
@@ -358,29 +365,29 @@ module l1c_tb;
 
     // plain requests are answered at hit latency, and blocking ones delay the younger
     expected.blocks = 1'b1;
-    if (request.op == OP_LOCK || request.op == OP_UNLOCK) begin
+    if (request.op == REQUEST_LOCK || request.op == REQUEST_UNLOCK) begin
       if (uncached || !model.lock_enable[port]) begin
-        expected.status = STATUS_LOCK_IGNORED;
+        expected.status = RESPONSE_LOCK_IGNORED;
         expected.plain = 1'b1;
         expected.blocks = 1'b0;
       end else if (!cache.tracked) begin
         expected.any_status = 1'b1;
         allow_line_read(request.addr);
       end else begin
-        if (request.op == OP_LOCK) begin
+        if (request.op == REQUEST_LOCK) begin
           outcome = cache.lock(request.addr[30:5], model.memory, read_error.exists(key));
         end else begin
           outcome = cache.unlock(request.addr[30:5]);
         end
         expected.status = outcome.status;
-        expected.plain = outcome.hit && outcome.status == STATUS_OK;
+        expected.plain = outcome.hit && outcome.status == RESPONSE_OK;
         expected.blocks = !expected.plain || outcome.lock_changed;
         if (outcome.fill) begin
           expect_line_read(request.addr);
           expected.fill = 1'b1;
         end
       end
-    end else if (data_port && request.op == OP_STORE) begin
+    end else if (data_port && request.op == REQUEST_STORE) begin
       expected.plain = 1'b1;
       expected.blocks = uncached;
       model.memory.write(word, request.wdata, request.wstrb);
@@ -420,7 +427,7 @@ module l1c_tb;
       end
       expected.data = word_of(request.addr);
       if (read_error.exists(key) || forced_bus_error_words.exists(word)) begin
-        expected.status = STATUS_BUS_ERROR;
+        expected.status = RESPONSE_BUS_ERROR;
         expected.data = '0;
         expected.mask = '1;
       end
@@ -441,7 +448,7 @@ module l1c_tb;
       if (outcome.fill) begin
         expect_line_read(request.addr);
         expected.fill = 1'b1;
-        if (outcome.status == STATUS_OK) begin
+        if (outcome.status == RESPONSE_OK) begin
           for (int index = 0; index < WORDS; index++) begin
             if (pending_elsewhere({request.addr[31:5], index[1:0]}, core)) begin
               cache.forget_word(request.addr[30:5], index, 8'hFF);
@@ -453,7 +460,7 @@ module l1c_tb;
       expected.status = outcome.status;
       expected.plain = outcome.hit;
       expected.blocks = !outcome.hit;
-      if (outcome.status == STATUS_OK) begin
+      if (outcome.status == RESPONSE_OK) begin
         expected.data = outcome.data;
         expected.mask = byte_mask(~outcome.unknown);
       end
@@ -490,11 +497,11 @@ module l1c_tb;
       return;
     end
     expected = outstanding[port].pop_front();
-    reads = expected.request.op == OP_READ || (!port[0] && expected.request.op == OP_STORE);
+    reads = expected.request.op == REQUEST_READ || (!port[0] && expected.request.op == REQUEST_STORE);
     if (reads && !expected.plain && stored_elsewhere_since(expected.request.addr[31:3], port, expected.accepted)) begin
       expected.mask = '0;
     end
-    if (expected.fill && expected.status == STATUS_OK) begin
+    if (expected.fill && expected.status == RESPONSE_OK) begin
       for (int index = 0; index < WORDS; index++) begin
         if (stored_elsewhere_since({expected.request.addr[31:5], index[1:0]}, port, expected.accepted)) begin
           model.caches[port].forget_word(expected.request.addr[30:5], index, 8'hFF);
@@ -700,14 +707,14 @@ module l1c_tb;
     kind = message_packet[0][31:24];
     length = message_packet.size() - 1;
     if (message_packet[0][7:0] == length) begin
-      if (kind == MSG_SEED && length == 4) begin
+      if (kind == PACKET_SEED && length == 4) begin
         model.seed({message_packet[4], message_packet[3], message_packet[2], message_packet[1]});
         seed_since_reset = 1'b1;
-      end else if (kind == MSG_INTERVAL && length == 1) begin
+      end else if (kind == PACKET_INTERVAL && length == 1) begin
         model.interval = message_packet[1];
-      end else if (kind == MSG_LOCK_ENABLE && length == 1) begin
+      end else if (kind == PACKET_LOCK_ENABLE && length == 1) begin
         model.lock_enable = message_packet[1][7:0];
-      end else if (kind == MSG_INVALIDATE && length == 1) begin
+      end else if (kind == PACKET_INVALIDATE && length == 1) begin
         invalidate_waiting = 1'b1;
         invalidate_edges = 0;
         invalidate_mask = message_packet[1][7:0];
@@ -788,15 +795,15 @@ module l1c_tb;
   endtask
 
   task automatic fetch(int core, bit [31:0] address);
-    push(2 * core, OP_READ, address);
+    push(2 * core, REQUEST_READ, address);
   endtask
 
   task automatic load(int core, bit [31:0] address, bit [7:0] strobes = 8'hFF);
-    push(2 * core + 1, OP_READ, address, '0, strobes);
+    push(2 * core + 1, REQUEST_READ, address, '0, strobes);
   endtask
 
   task automatic store(int core, bit [31:0] address, bit [63:0] data, bit [7:0] strobes = 8'hFF);
-    push(2 * core + 1, OP_STORE, address, data, strobes);
+    push(2 * core + 1, REQUEST_STORE, address, data, strobes);
   endtask
 
   task automatic wait_cycles(int cycles);
@@ -853,11 +860,11 @@ module l1c_tb;
   endtask
 
   task automatic send_seed(bit [127:0] value);
-    send_packet(MSG_SEED, '{value[31:0], value[63:32], value[95:64], value[127:96]});
+    send_packet(PACKET_SEED, '{value[31:0], value[63:32], value[95:64], value[127:96]});
   endtask
 
   task automatic send_lock_enable(bit [7:0] mask);
-    send_packet(MSG_LOCK_ENABLE, '{{24'd0, mask}});
+    send_packet(PACKET_LOCK_ENABLE, '{{24'd0, mask}});
     wait_link_idle();
     wait_cycles(40);
   endtask
@@ -873,7 +880,7 @@ module l1c_tb;
       @(negedge clk_core);
     end
     port_hold = ports;
-    send_packet(MSG_INVALIDATE, '{{24'd0, mask}});
+    send_packet(PACKET_INVALIDATE, '{{24'd0, mask}});
   endtask
 
   function automatic bit ports_queues_empty(bit [PORTS-1:0] ports);
@@ -886,7 +893,7 @@ module l1c_tb;
   endfunction
 
   task automatic send_clear_errors(bit [7:0] mask);
-    send_packet(MSG_CLEAR_ERRORS, '{{24'd0, mask}});
+    send_packet(PACKET_CLEAR_ERRORS, '{{24'd0, mask}});
     wait_link_idle();
     wait_cycles(30);
     err_allowed = err_allowed & ~mask;
@@ -987,8 +994,8 @@ module l1c_tb;
     repeat (3) @(negedge clk_core);
     rst_core_n = 1'b1;
     reset_done = 1'b1;
-    send_packet(MSG_INTERVAL, '{32'd0});
-    send_packet(MSG_LOCK_ENABLE, '{{24'd0, lock_mask}});
+    send_packet(PACKET_INTERVAL, '{32'd0});
+    send_packet(PACKET_LOCK_ENABLE, '{{24'd0, lock_mask}});
     value = {$urandom(), $urandom(), $urandom(), $urandom()} ^ run_salt(test_name);
     send_seed(value);
     wait_link_idle();
@@ -1194,7 +1201,7 @@ module l1c_tb;
         $display("cache %0d: line %h finds all %0d candidates valid after %0d fills", port, target, WAYS, step);
         return;
       end
-      push(port, OP_READ, target);
+      push(port, REQUEST_READ, target);
       wait_accepted(PORTS'(1) << port);
     end
     report_error($sformatf("no crowded line found in cache %0d after %0d fills", port, limit));
@@ -1209,9 +1216,9 @@ module l1c_tb;
     for (int way = 0; way < WAYS; way++) begin
       residents[way] = {1'b0, cache.tag[way][cache.candidate[way]], 5'b0};
     end
-    push(port, OP_READ, crowded);
+    push(port, REQUEST_READ, crowded);
     for (int way = 0; way < WAYS; way++) begin
-      push(port, OP_READ, residents[way] + 32'(way % 4) * 8);
+      push(port, REQUEST_READ, residents[way] + 32'(way % 4) * 8);
     end
     wait_idle();
   endtask
@@ -1267,7 +1274,7 @@ module l1c_tb;
     void'(cache.lookup(crowded[30:5]));
     for (int way = 0; way < WAYS; way++) begin
       residents[way] = {1'b0, cache.tag[way][cache.candidate[way]], 5'b0};
-      push(port, OP_READ, residents[way] + 32'(way % 4) * 8);
+      push(port, REQUEST_READ, residents[way] + 32'(way % 4) * 8);
     end
     wait_idle(mask);
     for (int way = 0; way < WAYS; way++) begin
@@ -1277,28 +1284,28 @@ module l1c_tb;
           report_error($sformatf("cache %0d: no line shares only way %0d with %h", port, way, crowded));
           return;
         end
-        push(port, OP_READ, sharer + 8);
+        push(port, REQUEST_READ, sharer + 8);
         wait_idle(mask);
       end
     end
     if (shadow) begin
-      push(port, OP_READ, crowded | 32'h8000_0008, '0, 8'hFF);
+      push(port, REQUEST_READ, crowded | 32'h8000_0008, '0, 8'hFF);
       if (port[0]) begin
-        push(port, OP_STORE, crowded + 24, pattern(port_core(port), 3000 + round), 8'h3C);
+        push(port, REQUEST_STORE, crowded + 24, pattern(port_core(port), 3000 + round), 8'h3C);
       end
     end
-    push(port, OP_READ, crowded + 16);
+    push(port, REQUEST_READ, crowded + 16);
     for (int way = 0; way < WAYS; way++) begin
-      push(port, OP_READ, residents[way] + 32'((way + 1) % 4) * 8);
+      push(port, REQUEST_READ, residents[way] + 32'((way + 1) % 4) * 8);
     end
     wait_idle(mask);
     if (model.lock_enable[port]) begin
       void'(cache.lookup(crowded[30:5]));
       if (cache.valid[WAYS-1][cache.candidate[WAYS-1]] && !cache.locked[WAYS-1][cache.candidate[WAYS-1]]) begin
-        push(port, OP_UNLOCK, {1'b0, cache.tag[WAYS-1][cache.candidate[WAYS-1]], 5'b0});
-        push(port, OP_READ, crowded);
-        push(port, OP_READ, residents[1] + 8);
-        push(port, OP_READ, crowded + 24);
+        push(port, REQUEST_UNLOCK, {1'b0, cache.tag[WAYS-1][cache.candidate[WAYS-1]], 5'b0});
+        push(port, REQUEST_READ, crowded);
+        push(port, REQUEST_READ, residents[1] + 8);
+        push(port, REQUEST_READ, crowded + 24);
         wait_idle(mask);
       end
     end
@@ -1389,7 +1396,7 @@ module l1c_tb;
       sent.push_back(waiting[index]);
     end
     foreach (sent[index]) begin
-      push(sent[index], OP_READ, channel_line(sent[index], line));
+      push(sent[index], REQUEST_READ, channel_line(sent[index], line));
       wait_cycles(100);
     end
     if (axi_arvalid !== 1'b1 || axi_arid !== {3'b100, 3'(fill[0])}) begin
@@ -2089,18 +2096,18 @@ module l1c_tb;
     warm_caches(4);
 
     // lock basics
-    push(1, OP_LOCK, data_address(0, 0));
-    push(1, OP_LOCK, data_address(0, 0));
-    push(1, OP_UNLOCK, data_address(0, 1));
-    push(1, OP_UNLOCK, data_address(0, 40));
-    push(1, OP_LOCK, data_address(0, 41));
+    push(1, REQUEST_LOCK, data_address(0, 0));
+    push(1, REQUEST_LOCK, data_address(0, 0));
+    push(1, REQUEST_UNLOCK, data_address(0, 1));
+    push(1, REQUEST_UNLOCK, data_address(0, 40));
+    push(1, REQUEST_LOCK, data_address(0, 41));
     load(0, data_address(0, 41, 2));
-    push(1, OP_LOCK, device_address(0, 3));
-    push(5, OP_LOCK, data_address(2, 0));
-    push(2, OP_LOCK, code_address(1, 0));
-    push(2, OP_LOCK, code_address(1, 50));
+    push(1, REQUEST_LOCK, device_address(0, 3));
+    push(5, REQUEST_LOCK, data_address(2, 0));
+    push(2, REQUEST_LOCK, code_address(1, 0));
+    push(2, REQUEST_LOCK, code_address(1, 50));
     fetch(1, code_address(1, 50, 3));
-    push(2, OP_UNLOCK, code_address(1, 50));
+    push(2, REQUEST_UNLOCK, code_address(1, 50));
     wait_idle();
 
     // fill one candidate set
@@ -2110,7 +2117,7 @@ module l1c_tb;
     keep_way = 3;
     for (int way = 0; way < WAYS - 1; way++) begin
       if (way != keep_way && !cache.locked[way][cache.candidate[way]]) begin
-        push(1, OP_LOCK, {1'b0, cache.tag[way][cache.candidate[way]], 5'b0});
+        push(1, REQUEST_LOCK, {1'b0, cache.tag[way][cache.candidate[way]], 5'b0});
       end
     end
     void'(cache.lookup(crowded[30:5]));
@@ -2120,7 +2127,7 @@ module l1c_tb;
     wait_idle();
 
     // lock, then miss onto its set
-    push(1, OP_LOCK, unlocked);
+    push(1, REQUEST_LOCK, unlocked);
     load(0, crowded + 8);
     load(0, unlocked + 16);
     load(0, last_way_line);
@@ -2128,14 +2135,14 @@ module l1c_tb;
 
     // refused lock in way 7
     void'(cache.lookup(crowded[30:5]));
-    push(1, OP_LOCK, crowded);
-    push(1, OP_UNLOCK, unlocked);
+    push(1, REQUEST_LOCK, crowded);
+    push(1, REQUEST_UNLOCK, unlocked);
     wait_idle();
 
     // store, then move out of way 7
     void'(cache.lookup(crowded[30:5]));
     store(0, crowded + 8, pattern(0, 900), 8'h3C);
-    push(1, OP_LOCK, crowded);
+    push(1, REQUEST_LOCK, crowded);
     for (int word = 0; word < WORDS; word++) begin
       load(0, crowded + 32'(word) * 8);
     end
@@ -2144,7 +2151,7 @@ module l1c_tb;
 
     // instruction cache locks
     crowd_cache(2, crowded_fetch, 300);
-    push(2, OP_LOCK, crowded_fetch);
+    push(2, REQUEST_LOCK, crowded_fetch);
     fetch(1, crowded_fetch);
     wait_idle();
 
@@ -2199,7 +2206,7 @@ module l1c_tb;
       begin
         wait_cycles(3);
         flush_queues();
-        send_packet(MSG_LOCK_ENABLE, '{32'h0000_00FF});
+        send_packet(PACKET_LOCK_ENABLE, '{32'h0000_00FF});
         send_seed(128'h0123_4567_89AB_CDEF_0F1E_2D3C_4B5A_6978);
         for (int core = 0; core < PARTS; core++) begin
           load(core, data_address(core, 100, 0));
@@ -2228,7 +2235,7 @@ module l1c_tb;
       begin
         wait_cycles(3);
         flush_queues();
-        send_packet(MSG_INVALIDATE, '{32'h0000_00FF});
+        send_packet(PACKET_INVALIDATE, '{32'h0000_00FF});
       end
     join
 
@@ -2260,8 +2267,8 @@ module l1c_tb;
     write_delay_min = 2;
     write_delay_max = 6;
     reorder = 1'b0;
-    push(1, OP_LOCK, data_address(0, 100));
-    push(3, OP_LOCK, data_address(1, 100));
+    push(1, REQUEST_LOCK, data_address(0, 100));
+    push(3, REQUEST_LOCK, data_address(1, 100));
     wait_idle();
     crowd_cache(1, crowded, 400);
     evict_and_check(1, crowded);
@@ -2502,8 +2509,8 @@ module l1c_tb;
     real rise_delay [6] = '{0.3, 0.9, 0.6, 0.2, 1.0, 0.45};
 
     // two lock-enable packets still in the command path
-    send_packet(MSG_LOCK_ENABLE, '{32'h0000_00FF});
-    send_packet(MSG_LOCK_ENABLE, '{32'h0000_0000});
+    send_packet(PACKET_LOCK_ENABLE, '{32'h0000_00FF});
+    send_packet(PACKET_LOCK_ENABLE, '{32'h0000_0000});
     while (message_queue.size() > 0 || message_presenting) begin
       @(posedge clk_fabric);
     end
@@ -2511,8 +2518,8 @@ module l1c_tb;
     pulse_fabric_reset(4, 0.6);
     wait_link_idle();
     wait_cycles(100);
-    push(1, OP_LOCK, data_address(0, 1));
-    push(6, OP_LOCK, code_address(3, 0));
+    push(1, REQUEST_LOCK, data_address(0, 1));
+    push(6, REQUEST_LOCK, code_address(3, 0));
     wait_idle();
 
     // line writes answered well before the reset
@@ -2669,7 +2676,7 @@ module l1c_tb;
     fetch(1, bad_fetch);
     fetch(1, bad_fetch + 16);
     load(2, bad_device, 8'h0F);
-    push(3, OP_LOCK, data_address(1, 32));
+    push(3, REQUEST_LOCK, data_address(1, 32));
     load(1, data_address(1, 32));
     wait_idle();
     read_error.delete(line_key(bad_line));
@@ -2721,7 +2728,7 @@ module l1c_tb;
     start_up();
 
     // later and short seeds
-    send_packet(MSG_SEED, '{32'hDEAD_0001, 32'hDEAD_0002, 32'hDEAD_0003});
+    send_packet(PACKET_SEED, '{32'hDEAD_0001, 32'hDEAD_0002, 32'hDEAD_0003});
     send_seed(128'h0F0F_1234_5678_9ABC_DEF0_1357_9BDF_2468);
     wait_link_idle();
 
@@ -2730,7 +2737,7 @@ module l1c_tb;
     model.caches[1].tracked = 1'b0;
     read_delay_min = 20;
     read_delay_max = 60;
-    send_packet(MSG_INTERVAL, '{32'd1500});
+    send_packet(PACKET_INTERVAL, '{32'd1500});
     wait_link_idle();
     window_start = core_cycle;
     fork
@@ -2748,7 +2755,7 @@ module l1c_tb;
       end
       wait_cycles(20);
     end
-    send_packet(MSG_INTERVAL, '{32'd0});
+    send_packet(PACKET_INTERVAL, '{32'd0});
     wait_link_idle();
     wait_idle();
     model.rekey(0);
@@ -2768,27 +2775,27 @@ module l1c_tb;
     send_packet(8'h00, none);
     send_packet(8'h06, '{32'h1, 32'h2, 32'h3});
     send_packet(8'hFF, '{32'hFFFF_FFFF});
-    send_packet(MSG_SEED, '{32'h1, 32'h2, 32'h3});
-    send_packet(MSG_LOCK_ENABLE, '{32'hFF, 32'hFF});
-    send_packet(MSG_INTERVAL, '{32'd40, 32'd40});
-    send_packet(MSG_INVALIDATE, none);
-    send_packet(MSG_INVALIDATE, '{32'hFF, 32'hFF});
-    send_packet(MSG_CLEAR_ERRORS, none);
+    send_packet(PACKET_SEED, '{32'h1, 32'h2, 32'h3});
+    send_packet(PACKET_LOCK_ENABLE, '{32'hFF, 32'hFF});
+    send_packet(PACKET_INTERVAL, '{32'd40, 32'd40});
+    send_packet(PACKET_INVALIDATE, none);
+    send_packet(PACKET_INVALIDATE, '{32'hFF, 32'hFF});
+    send_packet(PACKET_CLEAR_ERRORS, none);
     send_packet(8'h7E, '{32'h0400_0001, 32'h0100_0004, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0});
     wait_link_idle(200);
     wait_cycles(300);
     for (int core = 0; core < PARTS; core++) begin
       load(core, data_address(core, 1, 2));
       fetch(core, code_address(core, 2, 3));
-      push(2 * core + 1, OP_LOCK, data_address(core, 3));
+      push(2 * core + 1, REQUEST_LOCK, data_address(core, 3));
     end
     wait_idle();
 
     // lock enables by bit
     send_lock_enable(8'b1001_0110);
     for (int core = 0; core < PARTS; core++) begin
-      push(2 * core, OP_LOCK, code_address(core, 0));
-      push(2 * core + 1, OP_LOCK, data_address(core, 0));
+      push(2 * core, REQUEST_LOCK, code_address(core, 0));
+      push(2 * core + 1, REQUEST_LOCK, data_address(core, 0));
     end
     wait_idle();
 
@@ -2973,7 +2980,7 @@ module l1c_tb;
     end
     for (int core = 0; core < PARTS; core++) begin
       fetch(core, device_address(core, 40 + core));
-      push(2 * core + 1, OP_LOCK, device_address(core, 50));
+      push(2 * core + 1, REQUEST_LOCK, device_address(core, 50));
     end
     wait_idle();
 
@@ -3007,15 +3014,15 @@ module l1c_tb;
           if (choice < 78) begin
             fetch(core, code_address(core, line, int'($urandom_range(3))) | $urandom_range(7));
           end else if (choice < 80) begin
-            push(2 * core, OP_STORE, code_address(core, line, int'($urandom_range(3))));
+            push(2 * core, REQUEST_STORE, code_address(core, line, int'($urandom_range(3))));
           end else if (choice < 84) begin
             fetch(core, data_address(core, line % 48, int'($urandom_range(3))));
           end else if (choice < 88) begin
             fetch(core, device_address(core, 200 + line));
           end else if (choice < 94) begin
-            push(2 * core, OP_LOCK, code_address(core, line));
+            push(2 * core, REQUEST_LOCK, code_address(core, line));
           end else begin
-            push(2 * core, OP_UNLOCK, code_address(core, line));
+            push(2 * core, REQUEST_UNLOCK, code_address(core, line));
           end
 
           choice = int'($urandom_range(99));
@@ -3034,9 +3041,9 @@ module l1c_tb;
           end else if (choice < 89) begin
             store(core, device_address(core, line % 16), {$urandom(), $urandom()}, strobes | 8'h01);
           end else if (choice < 95) begin
-            push(2 * core + 1, OP_LOCK, data_address(core, line));
+            push(2 * core + 1, REQUEST_LOCK, data_address(core, line));
           end else begin
-            push(2 * core + 1, OP_UNLOCK, data_address(core, line));
+            push(2 * core + 1, REQUEST_UNLOCK, data_address(core, line));
           end
         end
       end

@@ -1,6 +1,7 @@
 package l1c_tb_pkg;
 
-  import l1c_pkg::*;
+  import l1c_pkg::AXI_ID_BITS;
+  import l1c_pkg::PARTS;
   import l1c_ref_pkg::*;
 
   typedef bit [26:0] line_key_t;
