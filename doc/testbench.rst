@@ -16,11 +16,11 @@ Structure
    * - ``tb/l1c_tb_axi_memory.sv``
      - the AXI slave: memory written when the write response is sent, random delays, reordering across IDs, held transfers, error responses, and the protocol checks
    * - ``tb/l1c_tb_pkg.sv``
-     - bench memory, expected line reads and uncacheable transfers, the store log for uncacheable order
+     - AXI and scan port widths and store credits, bench memory, expected line reads and uncacheable transfers, the store log for uncacheable order
    * - ``model/l1c_ref_pkg.sv``
      - the reference model: keyed index, LFSR key generator, tags, locks, ages and victim choice of every cache, and the memory as the cores see it
 
-The request opcodes, response status codes and message packet types are typed into ``l1c_ref_pkg`` from the port tables of "Interface and behaviour", under the names ``REQUEST_``, ``RESPONSE_`` and ``PACKET_``. The model and the bench import only sizes from the design's package ``l1c_pkg``, each by name, so a bench file that uses one of the design's codes does not compile.
+The model and the bench import nothing from the design's package ``l1c_pkg``. Every fact they need is typed in from "Interface and behaviour". The request opcodes, response status codes and message packet types stand in ``l1c_ref_pkg`` under the names ``REQUEST_``, ``RESPONSE_`` and ``PACKET_``, together with the number of partitions, the cache geometry and the rounds, state width and key width of the keyed index. The AXI ID and data widths, the scan chain counts and the twelve store credits stand in ``l1c_tb_pkg``. A bench file that uses a bare name of the design's package (``OP_LOCK``) therefore does not compile.
 
 Every accepted request is given its expected data, status and latency by the model when it is accepted. Responses are checked in request order, and a hit that no older request of its port delays must be answered in exactly 4 cycles. A line read on AXI must be one the model predicts, and a predicted miss must be read. Each run ends by draining the write-combining buffer and comparing memory with the model.
 
@@ -161,7 +161,7 @@ The bench prints these figures with ``FIGURE``. The throughput figures are taken
 Encoding faults
 ---------------
 
-Each change below was made alone to ``l1c_pkg`` in a copy of the RTL, which was built and put through all twelve runs with ``+seed=1``. The runs not named passed. The first error is that of the first run named.
+Each change below, to a port code or to a size of the keyed index, was made alone to ``l1c_pkg`` in a copy of the RTL, which was built and put through all twelve runs with ``+seed=1``. The code changes were run on the bench that still took its sizes from ``l1c_pkg``, and the two size changes on the bench that imports nothing from it. The runs not named passed. The first error is that of the first run named.
 
 .. list-table::
    :header-rows: 1
@@ -199,8 +199,14 @@ Each change below was made alone to ``l1c_pkg`` in a copy of the RTL, which was 
    * - ``MSG_CLEAR_ERRORS`` 0x05 to 0x06
      - ``fabric_reset``, ``bus_errors``
      - ``err_flags 00100000 not cleared by the clear packet 00100000``
+   * - ``ROUNDS`` 3 to 2
+     - ``miss_order``, ``locks``, ``message_link``, ``random``
+     - ``62 predicted misses were never read on AXI (they hit)``
+   * - ``STATE_BITS`` 28 to 32
+     - ``miss_order``, ``locks``, ``message_link``, ``random``
+     - ``62 predicted misses were never read on AXI (they hit)``
 
-A refused lock is reached only in ``locks``, which fills a candidate set on purpose, and ``random`` passed with the wrong refused code. A wrong interval code is seen only in ``message_link``, through partition 0's keys after its periodic rekey, where a predicted miss hits. The reset X-check still takes the seed packet's type from ``l1c_pkg``. It drives that code and compares no output with it, and it was not run on these faults. A reference that names the package (``l1c_pkg::OP_LOCK``) would still compile in the bench, and no check looks for one. Packets of unused types are sent only with lengths that a known type would also ignore, and every fault was run with one seed.
+A refused lock is reached only in ``locks``, which fills a candidate set on purpose, and ``random`` passed with the wrong refused code. A wrong interval code is seen only in ``message_link``, through partition 0's keys after its periodic rekey, where a predicted miss hits. A wrong keyed index shows only where lines compete for the candidate slots of a set, and the other eight runs passed with both size changes. The two changes gave the same logs in ``miss_order``, ``locks`` and ``message_link``. The reset X-check still takes the seed packet's type and its sizes from ``l1c_pkg``. It drives that code and compares no output with it, and it was not run on these faults. A reference that names the package (``l1c_pkg::OP_LOCK``) still compiles in the bench without an import, because ``l1c_pkg`` is compiled first for the RTL, and no check looks for one. A port width changed in ``l1c_pkg`` (``AXI_ID_BITS`` 6 to 5) elaborated with the bench without a message, because the bench is compiled with lint warnings off, and that change was not run. Packets of unused types are sent only with lengths that a known type would also ignore, and every fault was run with one seed.
 
 Mutants that no test kills
 --------------------------

@@ -1,18 +1,21 @@
 package l1c_ref_pkg;
 
-  import l1c_pkg::WAYS;
-  import l1c_pkg::SETS;
-  import l1c_pkg::SET_BITS;
-  import l1c_pkg::WORDS;
-  import l1c_pkg::LINE_BITS;
-  import l1c_pkg::ROUNDS;
-  import l1c_pkg::STATE_BITS;
-  import l1c_pkg::KEY_BITS;
-  import l1c_pkg::KEYS;
-  import l1c_pkg::PARTS;
-
-  // port codes are typed in rather than imported, because a wrong code in the design
+  // sizes and port codes are typed in rather than imported, because a wrong value in the design
   // package would otherwise reach the model and the bench as well
+
+  // cluster and cache geometry
+  localparam int PARTS = 4;
+  localparam int WAYS = 8;
+  localparam int SETS = 64;
+  localparam int SET_BITS = 6;
+  localparam int WORDS = 4;
+  localparam int LINE_BITS = 26;
+
+  // keyed index
+  localparam int ROUNDS = 3;
+  localparam int STATE_BITS = 28;
+  localparam int KEY_BITS = 84;
+  localparam int KEYS = 2 * WAYS;
 
   // request opcodes
   localparam bit [1:0] REQUEST_READ = 2'd0;

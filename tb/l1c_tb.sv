@@ -2,14 +2,6 @@
 
 module l1c_tb;
 
-  import l1c_pkg::WAYS;
-  import l1c_pkg::WORDS;
-  import l1c_pkg::PARTS;
-  import l1c_pkg::STORE_CREDITS;
-  import l1c_pkg::PART_SCAN_CHAINS;
-  import l1c_pkg::TOP_SCAN_CHAINS;
-  import l1c_pkg::AXI_ID_BITS;
-  import l1c_pkg::AXI_DATA_BITS;
   import l1c_ref_pkg::*;
   import l1c_tb_pkg::*;
 

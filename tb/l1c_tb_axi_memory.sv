@@ -1,6 +1,4 @@
 module l1c_tb_axi_memory
-  import l1c_pkg::AXI_ID_BITS;
-  import l1c_pkg::AXI_DATA_BITS;
   import l1c_ref_pkg::*;
   import l1c_tb_pkg::*;
 (

@@ -1,8 +1,15 @@
 package l1c_tb_pkg;
 
-  import l1c_pkg::AXI_ID_BITS;
-  import l1c_pkg::PARTS;
   import l1c_ref_pkg::*;
+
+  // port widths
+  localparam int AXI_ID_BITS = 6;
+  localparam int AXI_DATA_BITS = 128;
+  localparam int PART_SCAN_CHAINS = 8;
+  localparam int TOP_SCAN_CHAINS = 4;
+
+  // credits a partition starts with
+  localparam int STORE_CREDITS = 12;
 
   typedef bit [26:0] line_key_t;
 
