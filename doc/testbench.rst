@@ -161,7 +161,7 @@ The bench prints these figures with ``FIGURE``. The throughput figures are taken
 Encoding faults
 ---------------
 
-Each change below, to a port code or to a size of the keyed index, was made alone to ``l1c_pkg`` in a copy of the RTL, which was built and put through all twelve runs with ``+seed=1``. The code changes were run on the bench that still took its sizes from ``l1c_pkg``, and the two size changes on the bench that imports nothing from it. The runs not named passed. The first error is that of the first run named.
+Each change below, to a port code or to a size of the keyed index, was made alone to ``l1c_pkg`` in a copy of the RTL, which was built and put through all twelve runs with ``+seed=1``. The code changes were run on the bench that still took its sizes from ``l1c_pkg``, and the two size changes on the bench that imports nothing from it. The ``STATUS_LOCK_REFUSED`` change was run again on that bench, with the same failing run and first error. The runs not named passed. The first error is that of the first run named.
 
 .. list-table::
    :header-rows: 1
