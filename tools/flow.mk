@@ -14,6 +14,9 @@ PNR_RUN = $(PNR) -threads $(THREADS) -no_init -no_splash -exit
 # the top's last repair, in rounds on extracted wires, is a command of laypnr's own
 export ECO_ROUNDS := tools/eco_rounds.tcl
 
+# the closing rounds try each repair and take it back if it loses
+export TRIALS := tools/trial.tcl
+
 # timing views come from a session of the layout tool, one corner each
 VIEW_RUN = $(PNR_RUN)
 
