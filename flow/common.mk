@@ -34,6 +34,9 @@ TOP_MACRO_LEFS := $(foreach m,$(TOP_MACROS),$(LEF_DIR)/$(m).lef)
 TOP_MACRO_LIBS := $(foreach m,$(TOP_MACROS),$(LIB_DIR)/$(m).lib)
 
 export PLATFORM_DIR TECH_LEF
+
+# the open extractor, which reads the routed wires as sign-off does
+export EXTRACT_RUN = openroad -threads $(THREADS) -no_init -no_splash -exit
 export CELL_LEFS CELL_GDS SLOW_LIBS TYPICAL_LIBS FAST_LIBS
 
 # sources

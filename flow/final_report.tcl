@@ -28,12 +28,9 @@ foreach sdc [concat [lsearch -all -inline -not -exact $::env(MODE_SDCS) $::env(S
 }
 result sdc $failures "[llength $::env(MODE_SDCS)] files read"
 
-# final timing on extracted wires, read back for each corner
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
-set spef [file join $::env(RESULTS) [file rootname $::env(REPORT)].spef]
-write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+# final timing on the wires as sign-off extracts them, read for each corner
+read_spef -corner slow $::env(SPEF)
+read_spef -corner fast $::env(SPEF)
 report_wns
 set failures {}
 set figures {}
@@ -50,6 +47,25 @@ result slack $failures "worst (total) in ps: [join $figures {, }]"
 report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} -digits 1 > $::env(RESULTS)/6_report.setup.txt
 report_checks -path_delay min -scenes fast -group_path_count 10 -fields {slew cap fanout} -digits 1 > $::env(RESULTS)/6_report.hold.txt
 report_clock_skew
+
+# limits of slew, capacitance and fanout, at the worst corner of each pin
+set failures {}
+set pins 0
+foreach {kind option} {slew -max_slew capacitance -max_capacitance fanout -max_fanout} {
+    with_output_to_variable text { report_check_types $option -violators }
+    set read 0
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+) \(VIOLATED\)} $line -> pin slack]} {
+            lappend failures $kind/$pin "slack $slack"
+            incr read
+        }
+    }
+    if {$read != [regexp -all {VIOLATED} $text]} {
+        lappend failures $kind/unread "[regexp -all {VIOLATED} $text] violations reported, $read read"
+    }
+    incr pins $read
+}
+result electrical $failures "$pins pins over a limit of slew, capacitance or fanout"
 
 # unconstrained endpoints and the rest of the timer's own checks
 with_output_to_variable text { check_setup -verbose }

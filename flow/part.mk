@@ -43,7 +43,8 @@ $(PART_DIR)/5_2_route.odb $(PART_DIR)/5_2_route.drc.rpt &: $(PART_DIR)/stamps/5_
 	$(PART_CORNER_ENV) $(PNR_RUN) flow/part/route.tcl 2>&1 | tee $(PART_DIR)/5_2_route.log > /dev/null
 
 # repair on extracted wires, with only the touched nets routed again
-$(eval $(call stamp,$(PART_DIR)/stamps/6_final.sha,$(PART_DIR)/5_2_route.odb $(PART_SDC) flow/part/eco.tcl $(PART_CORNER_SCRIPTS)))
+$(eval $(call stamp,$(PART_DIR)/stamps/6_final.sha,$(PART_DIR)/5_2_route.odb $(PART_SDC) flow/part/eco.tcl $(PART_CORNER_SCRIPTS) \
+  flow/closing.tcl flow/extract.tcl))
 
 $(PART_DIR)/6_final.odb $(PART_DIR)/6_final.def $(PART_DIR)/6_final.v $(PART_DIR)/6_final.drc.rpt &: $(PART_DIR)/stamps/6_final.sha
 	$(PART_CORNER_ENV) $(PNR_RUN) flow/part/eco.tcl 2>&1 | tee $(PART_DIR)/6_final.log > /dev/null
@@ -67,13 +68,19 @@ gds-part: $(PART_DIR)/6_final.gds
 FLOW_TARGETS += gds-part
 
 # final timing on extracted wires, and the table that the gate reads
+$(eval $(call stamp,$(PART_DIR)/stamps/6_final_spef.sha,$(PART_DIR)/6_final.def flow/extract.tcl))
+
+$(PART_DIR)/6_final.spef: $(PART_DIR)/stamps/6_final_spef.sha
+	DEF=$(PART_DIR)/6_final.def SPEF=$@ MACRO_LEFS="$(PART_MACRO_LEFS)" $(EXTRACT_RUN) flow/extract.tcl 2>&1 | tee $(PART_DIR)/6_final.extract.log > /dev/null
+
 PART_MODE_SDCS := constraints/l1c_part_func.sdc constraints/l1c_part_shift.sdc
-PART_REPORT_INPUTS := $(PART_DIR)/6_final.odb $(PART_DIR)/6_final.drc.rpt $(PART_MODE_SDCS) flow/final_report.tcl flow/read_corners.tcl
+PART_REPORT_INPUTS := $(PART_DIR)/6_final.odb $(PART_DIR)/6_final.spef $(PART_DIR)/6_final.drc.rpt $(PART_MODE_SDCS) \
+  flow/final_report.tcl flow/read_corners.tcl
 $(eval $(call stamp,$(PART_DIR)/stamps/6_report.sha,$(PART_REPORT_INPUTS)))
 
 $(PART_DIR)/6_report.gate.txt: $(PART_DIR)/stamps/6_report.sha
 	$(PART_CORNER_ENV) MODE_SDCS="$(PART_MODE_SDCS)" REPORT=6_report.gate.txt DRC_REPORT=$(PART_DIR)/6_final.drc.rpt \
-	$(PNR_RUN) flow/final_report.tcl 2>&1 | tee $(PART_DIR)/6_report.log > /dev/null
+	SPEF=$(PART_DIR)/6_final.spef $(PNR_RUN) flow/final_report.tcl 2>&1 | tee $(PART_DIR)/6_report.log > /dev/null
 
 # the gate fails on what the flow reports, unless signoff/pending lists it
 .PHONY: gate-part gate-part-refuses
@@ -81,20 +88,22 @@ gate-part: $(PART_DIR)/6_report.gate.txt flow/checks/gate.tcl
 	tclsh flow/checks/gate.tcl l1c_part $< signoff/pending
 CI_TARGETS += gate-part
 
-# the gate must refuse a functional constraint on a port that does not exist
+# the gate must refuse a functional constraint on a port that does not exist, and a slew limit that no pin meets
 $(PART_DIR)/gate_bad/func.sdc: $(PART_SDC)
 	@mkdir -p $(@D)
-	{ cat $<; echo 'set_output_delay 100 -clock clk_core [get_ports no_such_port]'; } > $@
+	{ cat $<; echo 'set_output_delay 100 -clock clk_core [get_ports no_such_port]'; echo 'set_max_transition 1 [current_design]'; } > $@
 
 $(PART_DIR)/gate_bad/6_report.gate.txt: $(PART_DIR)/gate_bad/func.sdc $(PART_REPORT_INPUTS)
 	$(PART_CORNER_ENV) SDC=$< MODE_SDCS="$< constraints/l1c_part_shift.sdc" REPORT=gate_bad/6_report.gate.txt \
-	DRC_REPORT=$(PART_DIR)/6_final.drc.rpt $(PNR_RUN) flow/final_report.tcl 2>&1 | tee $(@D)/6_report.log > /dev/null
+	DRC_REPORT=$(PART_DIR)/6_final.drc.rpt SPEF=$(PART_DIR)/6_final.spef $(PNR_RUN) flow/final_report.tcl 2>&1 | tee $(@D)/6_report.log > /dev/null
 
 gate-part-refuses: $(PART_DIR)/gate_bad/6_report.gate.txt flow/checks/gate.tcl
 	@if tclsh flow/checks/gate.tcl l1c_part $< signoff/pending > $(PART_DIR)/gate_bad/gate.log; then \
 	  cat $(PART_DIR)/gate_bad/gate.log; echo "gate passed a constraint on a missing port"; exit 1; fi
 	@grep -q '^FAIL *l1c_part:sdc:' $(PART_DIR)/gate_bad/gate.log || { echo "gate failed without naming the constraint"; exit 1; }
+	@grep -q '^FAIL *l1c_part:electrical:slew/' $(PART_DIR)/gate_bad/gate.log || { echo "gate failed without naming a slew pin"; exit 1; }
 	@grep -E '^FAIL *l1c_part:sdc:|^gate' $(PART_DIR)/gate_bad/gate.log
+	@grep -c '^FAIL *l1c_part:electrical:slew/' $(PART_DIR)/gate_bad/gate.log | sed 's/$$/ slew pins refused/'
 CI_TARGETS += gate-part-refuses
 
 # abstract views for the top, from the routed partition unless another stage is named

@@ -64,7 +64,8 @@ $(TOP_DIR)/5_2_route.odb $(TOP_DIR)/5_2_route.drc.rpt &: $(TOP_DIR)/stamps/5_2_r
 	$(TOP_LAYOUT_ENV) $(PNR_RUN) flow/top/route.tcl 2>&1 | tee $(TOP_DIR)/5_2_route.log > /dev/null
 
 # repair on extracted wires, with only the touched nets routed again
-TOP_ECO_INPUTS := $(TOP_DIR)/5_2_route.odb $(TOP_SDC) flow/top/eco.tcl $(ECO_ROUNDS) $(TOP_CORNER_SCRIPTS) flow/top.mk
+TOP_ECO_INPUTS := $(TOP_DIR)/5_2_route.odb $(TOP_SDC) flow/top/eco.tcl $(ECO_ROUNDS) $(TOP_CORNER_SCRIPTS) flow/closing.tcl \
+  flow/extract.tcl flow/top.mk
 $(eval $(call stamp,$(TOP_DIR)/stamps/6_final.sha,$(TOP_ECO_INPUTS),))
 
 $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.drc.rpt &: $(TOP_DIR)/stamps/6_final.sha
@@ -91,13 +92,20 @@ gds-top: $(TOP_DIR)/6_final.gds
 FLOW_TARGETS += gds-top
 
 # final timing on extracted wires, and the table that the gate reads
+$(eval $(call stamp,$(TOP_DIR)/stamps/6_final_spef.sha,$(TOP_DIR)/6_final.def flow/extract.tcl))
+
+$(TOP_DIR)/6_final.spef: $(TOP_DIR)/stamps/6_final_spef.sha
+	DEF=$(TOP_DIR)/6_final.def SPEF=$@ MACRO_LEFS="$(TOP_MACRO_LEFS) $(PART_VIEW_LEF)" $(EXTRACT_RUN) flow/extract.tcl 2>&1 \
+	| tee $(TOP_DIR)/6_final.extract.log > /dev/null
+
 TOP_MODE_SDCS := constraints/l1c_top_func.sdc constraints/l1c_top_shift.sdc
-TOP_REPORT_INPUTS := $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.drc.rpt $(TOP_MODE_SDCS) flow/final_report.tcl flow/read_corners.tcl
+TOP_REPORT_INPUTS := $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(TOP_DIR)/6_final.drc.rpt $(TOP_MODE_SDCS) \
+  flow/final_report.tcl flow/read_corners.tcl
 $(eval $(call stamp,$(TOP_DIR)/stamps/6_report.sha,$(TOP_REPORT_INPUTS)))
 
 $(TOP_DIR)/6_report.gate.txt: $(TOP_DIR)/stamps/6_report.sha
 	$(TOP_LAYOUT_ENV) MODE_SDCS="$(TOP_MODE_SDCS)" REPORT=6_report.gate.txt DRC_REPORT=$(TOP_DIR)/6_final.drc.rpt \
-	$(PNR_RUN) flow/final_report.tcl 2>&1 | tee $(TOP_DIR)/6_report.log > /dev/null
+	SPEF=$(TOP_DIR)/6_final.spef $(PNR_RUN) flow/final_report.tcl 2>&1 | tee $(TOP_DIR)/6_report.log > /dev/null
 
 # the gate fails on what the flow reports, unless signoff/pending lists it
 .PHONY: gate-top

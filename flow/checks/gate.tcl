@@ -1,6 +1,6 @@
 lassign $argv level report_path pending_path
 
-set checks {constrained sdc macros placement grid routing slack}
+set checks {constrained sdc macros placement grid routing slack electrical}
 
 set rows {}
 if {[file exists $pending_path]} {

@@ -6,7 +6,8 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source flow/corner_slack.tcl
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
+set_dont_use $dont_use
 set block [ord::get_db_block]
 
 # extracted wires at both corners
@@ -79,6 +80,15 @@ if {$touched} {
 global_connect
 
 report_corner_slack after
+
+# closing rounds on the wires as sign-off extracts them
+source flow/closing.tcl
+set fill {filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* \
+    DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}; global_connect}
+lassign [close_on_extracted $block 6_final 4 2 {-bottom_routing_layer M2 -top_routing_layer M6 -verbose 1} $fill] clean changed
+if {$changed} {
+    drt::check_drc -output_file $::env(RESULTS)/6_final.drc.rpt
+}
 
 # cuts between the tag macros' M4 pins and their straps
 # The tag macros' M4 supply pins are 96 nm high, and pdngen's cuts to the 0.216 um straps fill that height with

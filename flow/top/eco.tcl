@@ -10,7 +10,8 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source flow/corner_slack.tcl
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
+set_dont_use $dont_use
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 
@@ -25,22 +26,7 @@ read_spef -corner slow $out/5_2_route.spef
 read_spef -corner fast $out/5_2_route.spef
 report_corner_slack before
 
-# pins and places of each signal net, to find what the repair touches
-proc net_pins {block} {
-    set pins {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set list {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend list [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]]
-        }
-        dict set pins [$net getName] [lsort $list]
-    }
-    return $pins
-}
+source flow/closing.tcl
 set before [net_pins $block]
 
 remove_fillers
@@ -226,6 +212,9 @@ global_connect
 # Each round repairs setup, hold and the limits on freshly extracted wires, routes the changed nets and is kept
 # only if it gains. The command is the layout tool's own, so it stands in the tool's folder.
 source $::env(ECO_ROUNDS)
+
+# closing rounds on the wires as sign-off extracts them
+close_on_extracted $block 6_final 6 2 {-bottom_routing_layer M2 -top_routing_layer M7 -verbose 1}
 
 filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* \
     FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
