@@ -272,11 +272,11 @@ The power grid as built, with the bump assignment, is in "Power grid as built", 
 Known departures
 ----------------
 
-- The partition synthesizes to about 33,000 cells with all eight ways, against the plan's 56,000, and the top's logic to 76,337 cells against 30,000 (run R8), most of it storage that the design states (store intakes, the entry table, line registers, crossing FIFOs and drop-point registers). The outline was sized from the synthesized cells, so the strip keeps its 5.8 to 6.2:1 shape within the die area limit.
+- The partition synthesizes to about 33,000 cells with all eight ways, against the plan's 56,000, and the top's logic to 76,337 cells against 30,000 (run R9), most of it storage that the design states (store intakes, the entry table, line registers, crossing FIFOs and drop-point registers). The outline was sized from the synthesized cells, so the strip keeps its 5.8 to 6.2:1 shape within the die area limit.
 - The sign-off size limits (112,000 cells for the partition, 60,000 for the top) are twice the requirements' estimates of 56,000 and 30,000.
 - The memories have a typical Liberty view only, which serves every corner, so every timing figure that depends on them is an estimate. They have no layout in the PDK and stay as their abstracts in the GDS.
 - The sign-off power and drop checks count the memories at their Liberty power, about twice the specification's figures, so the power and drop figures of both levels are overstated. The command adds ``power.macro_mw`` to Liberty's figure and cannot replace it.
 - A stream of partial store hits to different words runs at one every two cycles, because the data macros have one port and no byte mask. The specification states this rate, and it stays listed against the requirement of one load or store per cycle.
 - Every store, hit or miss, goes to the write-combining buffer, whose lines leave through the AXI port at most 16 bytes a fabric cycle (12.8 GB/s). One core's whole-word stores to successive words at one a cycle are 8.4 GB/s, and four cores' 33.6 GB/s. Such a stream therefore runs at one a cycle for one core at a time, and streams from several cores at once are held back (``req_ready`` low) once the write-combining buffer is full. This stays listed against the requirement of one load or store per cycle on hits.
-- The block is not signed off. The partition's sign-off run ends in SIGNOFF PASS, and the top's in SIGNOFF OPEN with 27 checks passed and slack and electrical open (run R8): setup at SS misses by up to 129.5 ps on 352 endpoints, the ``scan_out[32]`` budget by 15.2 ps, hold at FF by 1.6 ps on 4 scan-in pins, and 27 pins are over the slew limit at SS, the worst by 552.3 ps. The flat timing of both levels misses setup by 129.5 ps on the top's own paths in the functional mode and hold by 4.4 ps at FF on 68 endpoints, and the reset into every partition meets it. Each stands in ``signoff/pending`` with its figure and cause, and the README gives the status of each target.
+- The block is not signed off. The partition's sign-off run ends in SIGNOFF PASS, and the top's misses setup at SS by up to 129.9 ps on 369 endpoints and the ``scan_out[32]`` budget by 18.7 ps, and 27 pins are over the slew limit at SS, the worst by 552.5 ps (run R9, layout T65). Hold is met at every corner. The flat timing of both levels misses setup by 130.0 ps on the top's own paths in the functional mode and hold by 3.3 ps at FF on 7 core-input endpoints of partition 0, and the reset into every partition meets it. Each stands in ``signoff/pending`` with its figure and cause, and the README gives the status of each target.
 - Each partition view carries a setup check from ``clk_core`` on ``rst_core_n`` that subtracts the partition's own clock latency, about 265 ps at SS, while the partition bounds its reset by one core period without clock latency. The partition's own share of the bound is about 90 ps at SS (its input buffer and the first synchronizer stage's setup). The top's constraints therefore bound the reset at each partition pin by 567 ps, the period less 120 ps and less the view's credit, and a chip that times the block from the views must do the same or time the reset flat.

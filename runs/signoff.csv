@@ -38,16 +38,16 @@ l1c_top,bench_wcb_store_intake_per_kcycle,1000
 l1c_top,bench_workload_window_end_ns,3049
 l1c_top,bench_workload_window_start_ns,1145
 l1c_top,bench_workload_write_beats_per_kcycle,656
-l1c_top,cell_area_um2,17287.3
+l1c_top,cell_area_um2,17300.6
 l1c_top,core_area_um2,187234
 l1c_top,die_area_um2,189905
 l1c_top,excepted_endpoints,3692
 l1c_top,exceptions,18
-l1c_top,hold_slack_ns,-0.001563
+l1c_top,hold_slack_ns,0.005094
 l1c_top,max_delays_ns,1.519
 l1c_top,period_ns,0.952
-l1c_top,power_mw,463.856
-l1c_top,setup_slack_ns,-0.129447
+l1c_top,power_mw,463.879
+l1c_top,setup_slack_ns,-0.129906
 l1c_top,synth_cells,76337
 l1c_top,timed_endpoints,91492
-l1c_top,wire_length_um,1.77757e+06
+l1c_top,wire_length_um,1.77984e+06
