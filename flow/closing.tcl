@@ -29,6 +29,22 @@ proc net_pins {block} {
     return $pins
 }
 
+# wires of the nets whose pins changed or moved, taken off for the router; the result is their count
+proc drop_changed_wires {block before} {
+    set count 0
+    dict for {name pins} [net_pins $block] {
+        if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+            continue
+        }
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr count
+    }
+    return $count
+}
+
 # nets with a pin over a limit of slew, capacitance or fanout
 proc limit_nets {file} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
@@ -147,17 +163,7 @@ proc close_on_extracted {block stage rounds hold_margin route_args {fill {}}} {
         uplevel #0 $fill
         check_placement
 
-        set count 0
-        dict for {name pins} [net_pins $block] {
-            if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
-                continue
-            }
-            set wire [[$block findNet $name] getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-            }
-            incr count
-        }
+        set count [drop_changed_wires $block $before]
         puts "${stage}_close$round: [expr {[dict size $drivers] ? "[dict size $drivers] drivers raised" : "hold"}], $count nets touched"
         global_route -end_incremental
         global_connect

@@ -19,21 +19,8 @@ read_spef -corner slow $::env(RESULTS)/5_2_route.spef
 read_spef -corner fast $::env(RESULTS)/5_2_route.spef
 report_corner_slack before
 
-# pins and places of every net, to find the nets that the repair touches
-proc net_shapes {block} {
-    set shapes {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        set pins {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]]
-        }
-        dict set shapes [$net getName] [lsort $pins]
-    }
-    return $shapes
-}
-set before [net_shapes $block]
+source flow/closing.tcl
+set before [net_pins $block]
 
 # repair on the routed wires
 # Hold keeps a 12 ps margin, because sign-off read the partition's hold 10 ps worse than the final report
@@ -55,16 +42,7 @@ set_dont_use {HB*xp67_ASAP7_75t_*}
 detailed_placement
 check_placement
 
-set after [net_shapes $block]
-set touched 0
-dict for {name pins} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    incr touched
-}
+set touched [drop_changed_wires $block $before]
 puts "nets touched by the repair: $touched"
 
 # the router goes on from the wires that are left
@@ -82,7 +60,6 @@ global_connect
 report_corner_slack after
 
 # closing rounds on the wires as sign-off extracts them
-source flow/closing.tcl
 set fill {filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* \
     DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}; global_connect}
 lassign [close_on_extracted $block 6_final 4 2 {-bottom_routing_layer M2 -top_routing_layer M6 -verbose 1} $fill] clean changed

@@ -104,9 +104,7 @@ puts "eco: port buffers restored at [llength $restored] ports: $restored"
 
 # hold repair on the routed wires, with the port buffers held
 # repair_design on all nets is left out, for the reason above.
-set hold_worst [tcl::mathfunc::min {*}[lmap corner {slow fast} {
-    sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]
-}]]
+set hold_worst [worst_hold]
 puts "eco: worst hold slack [format %.1f $hold_worst] ps"
 # Hold alone is repaired here, and only where it misses. Setup repair on the routed top, and hold repair with
 # a margin, moved hundreds of nets for no gain on the core inputs, and their new wires left over a thousand
@@ -186,18 +184,7 @@ if {[dict size $slew_nets]} {
 detailed_placement
 check_placement
 
-set after [net_pins $block]
-set touched 0
-dict for {name pins} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
-        continue
-    }
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    incr touched
-}
+set touched [drop_changed_wires $block $before]
 puts "eco: $touched nets touched"
 
 # the router goes on from the wires that are left
